@@ -671,7 +671,8 @@ Once the scores of a query group (rows ``4G`` to ``4G+3``) are complete, the til
 control and a fixed latency. If ``rmax_out_valid`` is first 1 at the port in cycle n,
 ``rmax_in_valid`` is first 1 at the port in cycle n+3. Counted from the tile's ``rmax_out``
 register to its ``rmax_in`` register, this is 4 cycles against the specification's limit of 6.
-The four tiles drive ``rmax_out_valid`` in the same cycles.
+The four tiles drive ``rmax_out_valid`` in the same cycles. The tile itself takes the maxima at
+any latency up to 5 cycles port to port, and its testbench returns them after 4.
 
 
 Numerics
@@ -745,13 +746,21 @@ Throughput figure
 
 ``block_cycles`` is the mean number of cycles per key block of a query block, from the first
 score multiply of its first key block to the last weighted-value multiply of its last key block.
-The testbenches cannot see the array, so they measure it at the ports of tile 0 (``u_tile_0`` in
-the engine) as follows. Let c0 be the cycle in which the query block's OP_BLOCK with FIRST is at
-the tile's downlink port, and c1 the cycle in which the first SUM beat of that query block is at
-its uplink port. Then ``block_cycles = (c1 - c0) / NK``. The two
-ends add a few cycles of command decode and accumulator write-back, once per query block. The
-engine testbench prints ``FIGURE block_cycles N`` in its workload run, and it holds the
-limit given in Aoudad-NLB specification, section Throughput.
+The testbenches cannot see the array, so they measure it at ports.
+
+The engine testbench runs attend with one query block of four key blocks and offers the stream
+at full rate. Let t(k) be the cycle in which the first K beat of key block k is taken at the
+ingress port. For k of 2 or more that beat waits for the K buffer that the last score of key
+block k-2 frees, so t(3) - t(2) is one key-block period at steady state. The testbench prints
+``FIGURE block_cycles N`` with N = t(3) - t(2), and this figure is held to the limit given in
+Aoudad-NLB specification, section Throughput. It leaves out the pipeline fill and drain, which
+occur once per query block.
+
+The tile testbench measures the whole span at the tile ports. Let c0 be the cycle in which the
+query block's OP_BLOCK with FIRST is at the tile's downlink port, and c1 the cycle in which the
+first SUM beat of that query block is at its uplink port. It prints
+``FIGURE tile_block_cycles N`` with N = (c1 - c0) / NK, which includes the fill and drain and
+a few cycles of command decode and accumulator write-back.
 
 
 Resets
