@@ -174,6 +174,7 @@ module nlb_tile #(
   logic [2:0] exp_group;
   logic exp_first_block;
   logic exp_done;
+  logic p_rd_bank;
   logic [1:0] p_rd_row;
   logic [2:0] p_rd_chunk;
   logic [63:0] p_rd_data;
@@ -210,6 +211,7 @@ module nlb_tile #(
     .exp_group(exp_group),
     .exp_first_block(exp_first_block),
     .exp_done(exp_done),
+    .p_rd_bank(p_rd_bank),
     .p_rd_row(p_rd_row),
     .p_rd_chunk(p_rd_chunk),
     .p_rd_data(p_rd_data),
@@ -287,6 +289,7 @@ module nlb_tile #(
     .exp_group(exp_group),
     .exp_first_block(exp_first_block),
     .exp_done(exp_done),
+    .p_rd_bank(p_rd_bank),
     .p_rd_row(p_rd_row),
     .p_rd_chunk(p_rd_chunk),
     .p_rd_data(p_rd_data),

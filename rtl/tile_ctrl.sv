@@ -65,6 +65,7 @@ module tile_ctrl #(
   output logic [2:0]               exp_group,
   output logic                     exp_first_block,
   input  logic                     exp_done,
+  output logic                     p_rd_bank,
   output logic [1:0]               p_rd_row,
   output logic [2:0]               p_rd_chunk,
   input  logic [63:0]              p_rd_data,
@@ -579,16 +580,25 @@ module tile_ctrl #(
   logic waiting_first;
   logic rmax_done;
   logic [2:0] rmax_count;
-  logic probability_valid;
-  logic [3:0] probability_id;
-  logic probability_covered;
-  logic cover_pending;
+  logic [1:0] probability_valid;
+  logic [3:0] probability_id [2];
+  logic latest_bank;
+  logic [10:0] exp_elapsed;
+  logic exp_covered;
   logic [1:0] exp_hold;
   logic exp_ready;
-  logic exp_fire_score;
-  logic exp_fire_drain;
+  logic exp_idle;
+  logic exp_bank;
+  logic exp_fire;
 
   assign exp_ready = (exp_hold == 2'd0) && exp_done;
+
+  // A weighted-value phase may start on P of the latest exponentials once one score phase has
+  // passed since they started, because their P writes stay ahead of its reads from then on.
+  localparam logic [10:0] EXP_LEAD = 11'(32 * KEY_GROUPS - 1);
+
+  assign exp_covered = (exp_elapsed == EXP_LEAD);
+  assign exp_bank = waiting_id[0];
 
   // Issue the stream operands (Q rows, y rows or P) against the held operands.
   group_t issue_group;
@@ -621,17 +631,27 @@ module tile_ctrl #(
   assign issue_score_phase_end = issue_phase_end && (issue_group.kind == KIND_SCORE);
   assign issue_value_phase_end = issue_phase_end && (issue_group.kind == KIND_VALUE);
 
+  // Start the exponentials of the waiting group once its maxima are back, the previous exponentials
+  // are complete and the weighted values have released the P bank of its parity. This may fall
+  // within the previous group's weighted-value phase.
+  assign exp_fire = scores_waiting && rmax_done && exp_idle && !probability_valid[exp_bank];
+
   // check what a group needs before its first operation
+  logic value_bank;
+
+  assign value_bank = source_group.index[0];
+
   always_comb begin
     start_allowed = 1'b1;
     if (source_group.phase_first) begin
       case (source_group.kind)
         KIND_SCORE: begin
-          start_allowed = !q_writing && !issue_score_phase_end && (!scores_waiting || rmax_done);
+          start_allowed = !q_writing && !issue_score_phase_end && (!scores_waiting || exp_fire);
         end
         KIND_VALUE: begin
-          start_allowed = probability_valid && (probability_id == {source_group.parity, source_group.index})
-                          && (probability_covered || (cover_pending && issue_score_phase_end) || exp_ready);
+          start_allowed = probability_valid[value_bank]
+                          && (probability_id[value_bank] == {source_group.parity, source_group.index})
+                          && ((value_bank != latest_bank) || exp_idle || exp_covered);
         end
         default: begin
           start_allowed = !q_writing;
@@ -642,13 +662,6 @@ module tile_ctrl #(
 
   assign queue_take = source_valid && (!issue_active || issue_end) && start_allowed;
   assign issue_start = queue_take;
-
-  // start the exponentials with the score phase that overwrites their scores
-  assign exp_fire_score = issue_start && source_group.phase_first && (source_group.kind == KIND_SCORE) && scores_waiting;
-
-  // start the exponentials of the last group alone when no score phase follows
-  assign exp_fire_drain = source_valid && source_group.phase_first && (source_group.kind == KIND_VALUE) && !issue_active
-                          && scores_waiting && rmax_done && (waiting_id == {source_group.parity, source_group.index});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -691,6 +704,7 @@ module tile_ctrl #(
   assign issue_abs_row = (issue_group.kind == KIND_OUTPUT) ? issue_row : {issue_group.index, issue_row[1:0]};
   assign q_rd_en = issue_fire && (issue_group.kind != KIND_VALUE);
   assign q_rd_addr = (issue_group.kind == KIND_PROJECT) ? {4'd0, issue_slot} : {issue_abs_row, issue_slot[2:0]};
+  assign p_rd_bank = issue_group.index[0];
   assign p_rd_row = issue_row[1:0];
   assign p_rd_chunk = issue_slot[2:0];
 
@@ -758,10 +772,12 @@ module tile_ctrl #(
       waiting_first <= 1'b0;
       rmax_done <= 1'b0;
       rmax_count <= '0;
-      probability_valid <= 1'b0;
-      probability_id <= '0;
-      probability_covered <= 1'b0;
-      cover_pending <= 1'b0;
+      probability_valid <= '0;
+      probability_id[0] <= '0;
+      probability_id[1] <= '0;
+      latest_bank <= 1'b0;
+      exp_elapsed <= EXP_LEAD;
+      exp_idle <= 1'b0;
       exp_hold <= '0;
       exp_start <= 1'b0;
       exp_group <= '0;
@@ -781,35 +797,38 @@ module tile_ctrl #(
         end
       end
 
-      // release P after its last weighted-value read, unless new exponentials start at once
-      if (issue_value_phase_end) begin
-        probability_valid <= 1'b0;
+      // Register the idle exponent unit a cycle late to keep its done flag off the issue decision.
+      exp_idle <= exp_ready && !exp_fire;
+
+      // count the cycles since the latest exponentials started
+      if (!exp_covered) begin
+        exp_elapsed <= exp_elapsed + 11'd1;
       end
 
-      // start the exponentials of the waiting group
-      if (exp_fire_score || exp_fire_drain) begin
+      // release a P bank after its last weighted-value read
+      if (issue_value_phase_end) begin
+        probability_valid[issue_group.index[0]] <= 1'b0;
+      end
+
+      // start the exponentials of the waiting group into the bank of its parity
+      if (exp_fire) begin
         exp_start <= 1'b1;
         exp_group <= waiting_id[2:0];
         exp_first_block <= waiting_first;
         exp_hold <= 2'd3;
         scores_waiting <= 1'b0;
-        probability_valid <= 1'b1;
-        probability_id <= waiting_id;
-        probability_covered <= 1'b0;
-        cover_pending <= exp_fire_score;
+        probability_valid[exp_bank] <= 1'b1;
+        probability_id[exp_bank] <= waiting_id;
+        latest_bank <= exp_bank;
+        exp_elapsed <= 11'd1;
       end
 
-      // Mark P complete once the score phase that started with the exponentials has issued, because
-      // that phase outlasts their latency.
+      // take the finished score group as the next one waiting for its exponentials
       if (issue_score_phase_end) begin
         scores_waiting <= 1'b1;
         waiting_id <= {issue_group.parity, issue_group.index};
         waiting_first <= issue_group.block_first;
         rmax_done <= 1'b0;
-        if (cover_pending) begin
-          probability_covered <= 1'b1;
-          cover_pending <= 1'b0;
-        end
       end
 
     end
@@ -1019,5 +1038,14 @@ module tile_ctrl #(
       endcase
     end
   end
+
+  // read P only from the bank that holds the group's exponentials
+  assert property (@(posedge clk) disable iff (!rst_n)
+    issue_fire && (issue_group.kind == KIND_VALUE) |-> probability_valid[issue_group.index[0]]
+    && (probability_id[issue_group.index[0]] == {issue_group.parity, issue_group.index}));
+
+  // write P only into a bank that no weighted-value phase reads
+  assert property (@(posedge clk) disable iff (!rst_n)
+    exp_fire |-> !(issue_active && (issue_group.kind == KIND_VALUE) && (issue_group.index[0] == exp_bank)));
 
 endmodule

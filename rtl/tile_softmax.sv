@@ -26,6 +26,7 @@ module tile_softmax #(
   input  logic                    exp_first_block,
   output logic                    exp_done,
 
+  input  logic                    p_rd_bank,
   input  logic [1:0]              p_rd_row,
   input  logic [2:0]              p_rd_chunk,
   output logic [63:0]             p_rd_data,
@@ -440,12 +441,17 @@ module tile_softmax #(
     end
   end
 
-  // store P
-  logic [7:0] p_buffer [4][64];
+  // store P in the bank of the group parity
+  // Two banks let the exponentials of one group run while the weighted values
+  // of the previous group still read its P.
+  logic [7:0] p_buffer [2][4][64];
+  logic       p_write_bank;
+
+  assign p_write_bank = active_group[0];
 
   always_ff @(posedge clk) begin
     if (p_write) begin
-      p_buffer[p_row][p_key] <= unit_p;
+      p_buffer[p_write_bank][p_row][p_key] <= unit_p;
     end
   end
 
@@ -613,10 +619,10 @@ module tile_softmax #(
     end
   end
 
-  // read eight keys of a row
+  // read eight keys of a row from one bank
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      p_rd_data[8 * i +: 8] <= p_buffer[p_rd_row][{p_rd_chunk, 3'(i)}];
+      p_rd_data[8 * i +: 8] <= p_buffer[p_rd_bank][p_rd_row][{p_rd_chunk, 3'(i)}];
     end
   end
 
