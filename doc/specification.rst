@@ -161,10 +161,13 @@ blocks b of one query block:
 
 Each phase issues ``32 x ceil(64 / C)`` array cycles (256 at C = 8), and a key block has 16
 phases. The row maximum of group G and its round trip through the engine complete while the array
-works on the next phase. The exponentials of group G run during the next score phase, reading G's
-scores from the score buffer in the order they were written while the next group's scores are
-written behind them. P of group G is therefore in the P buffer when ``PV(b,G)`` starts, and the
-array never waits for the reduction.
+works on the next phase. The exponentials of group G start as soon as its maxima are back and
+the previous group's exponentials are done, which usually falls inside the weighted-value phase
+of group G-1. They read G's scores from the score buffer in the order they were written, ahead
+of the next group's scores that are written behind them. P has two banks, one per group parity,
+so P of group G is complete when ``PV(b,G)`` starts while ``PV(b,G-1)`` still reads the other
+bank. The array therefore never waits for the reduction, and the last group's exponentials of a
+query block overlap ``PV(b,6)`` instead of running alone.
 
 In a score phase each column holds one key (64 dimensions in 8 slots) and the stream operand is 8
 dimensions of one query row read from the Q SRAM. In a weighted-value phase each column holds one
