@@ -1,0 +1,578 @@
+// Tile testbench
+
+`timescale 1ns/1ps
+
+module nlb_tile_tb;
+
+  // Downlink kinds
+  localparam logic [3:0] DN_CMD = 4'd0;
+  localparam logic [3:0] DN_Q = 4'd1;
+  localparam logic [3:0] DN_K = 4'd2;
+  localparam logic [3:0] DN_V = 4'd3;
+  localparam logic [3:0] DN_Y = 4'd4;
+  localparam logic [3:0] DN_W = 4'd5;
+  localparam logic [3:0] DN_BARRIER = 4'hF;
+
+  // Uplink kinds and commands
+  localparam logic [2:0] UP_SUM = 3'd1;
+  localparam logic [3:0] OP_BLOCK = 4'd2;
+
+  // Credits: Q, FIFO, K and V
+  localparam int CREDIT_Q = 0;
+  localparam int CREDIT_FIFO = 1;
+  localparam int CREDIT_K = 2;
+  localparam int CREDIT_V = 3;
+  localparam int BUFFER_BEATS = 128;
+
+  // Port timing
+  localparam longint KEY_SPACING = 4;
+  localparam longint Q_SPACING = 4;
+  localparam int RESET_CYCLES = 12;
+
+  // Bench limits
+  localparam int DN_DEPTH = 4096;
+  localparam int UP_DEPTH = 2048;
+  localparam int RMAX_DEPTH = 512;
+  localparam int ERROR_PRINTS = 40;
+
+  // Clock and reset
+  real period_ns = 0.952;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  // Tile ports
+  logic dn_valid = 1'b0;
+  logic [2:0] dn_kind = '0;
+  logic [255:0] dn_data = '0;
+  wire [3:0] dn_credit;
+  wire up_valid;
+  wire [2:0] up_kind;
+  wire [127:0] up_data;
+  logic up_ready = 1'b0;
+  wire rmax_out_valid;
+  wire [31:0] rmax_out;
+  logic rmax_in_valid = 1'b0;
+  logic [31:0] rmax_in = '0;
+  wire [15:0] scan_out;
+
+  nlb_tile dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'd0),
+    .scan_out(scan_out),
+    .dn_valid(dn_valid),
+    .dn_kind(dn_kind),
+    .dn_data(dn_data),
+    .dn_credit(dn_credit),
+    .up_valid(up_valid),
+    .up_kind(up_kind),
+    .up_data(up_data),
+    .up_ready(up_ready),
+    .rmax_out_valid(rmax_out_valid),
+    .rmax_out(rmax_out),
+    .rmax_in_valid(rmax_in_valid),
+    .rmax_in(rmax_in)
+  );
+
+  // Case data
+  string test_name;
+  string case_dir;
+  logic [259:0] dn_mem [DN_DEPTH];
+  logic [131:0] up_mem [UP_DEPTH];
+  logic [31:0] rmax_out_mem [RMAX_DEPTH];
+  logic [31:0] rmax_in_mem [RMAX_DEPTH];
+  bit dn_needs_credit [DN_DEPTH];
+  int dn_total = 0;
+  int up_total = 0;
+  int rmax_total = 0;
+  int key_blocks = 0;
+
+  // Bench state
+  int error_count = 0;
+  longint cycle = 0;
+  longint watchdog_cycles = 30000;
+  bit running = 1'b0;
+  bit start_request = 1'b0;
+  bit assert_on = 1'b0;
+  int assert_hold = 0;
+  bit dn_gaps = 1'b0;
+  bit dn_reserved = 1'b0;
+  bit up_stall = 1'b0;
+  int up_stall_left = 0;
+  int unsigned random_dn = 32'h2468_ACE1;
+  int unsigned random_up = 32'h1357_9BDF;
+
+  // Downlink state
+  int dn_ptr = 0;
+  int credits [4];
+  int credits_initial [4];
+  int credits_returned [4];
+  bit key_second_half = 1'b0;
+  longint last_key_cycle = -1000;
+  longint last_q_cycle = -1000;
+
+  // Uplink and row-max state
+  int up_ptr = 0;
+  bit up_ready_before = 1'b0;
+  int rmax_ptr = 0;
+  int rmax_run = 0;
+  bit return_valid [2];
+  logic [31:0] return_value [2];
+
+  // Reset window: first cycle with rst_n at 0 and first cycle with it at 1 again
+  longint reset_first = 0;
+  longint reset_last = -1;
+  bit reset_request = 1'b0;
+  bit in_reset = 1'b0;
+  int reset_left = 0;
+
+  // Throughput marks
+  longint first_block_cycle = -1;
+  longint first_sum_cycle = -1;
+
+  // Report a failed check
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= ERROR_PRINTS)
+      $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (error_count == ERROR_PRINTS)
+      $display("further errors are counted only");
+  endfunction
+
+  // Print the verdict and stop
+  function automatic void finish_bench();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Step the xorshift generator of the downlink stream
+  function automatic int unsigned random_dn_next();
+    random_dn = random_dn ^ (random_dn << 13);
+    random_dn = random_dn ^ (random_dn >> 17);
+    random_dn = random_dn ^ (random_dn << 5);
+    return random_dn;
+  endfunction
+
+  // Step the xorshift generator of the uplink stream
+  function automatic int unsigned random_up_next();
+    random_up = random_up ^ (random_up << 13);
+    random_up = random_up ^ (random_up >> 17);
+    random_up = random_up ^ (random_up << 5);
+    return random_up;
+  endfunction
+
+  // Credit kind of a downlink kind
+  function automatic int credit_of(input logic [3:0] kind);
+    case (kind)
+      DN_Q: return CREDIT_Q;
+      DN_K: return CREDIT_K;
+      DN_V: return CREDIT_V;
+      DN_CMD, DN_Y, DN_W: return CREDIT_FIFO;
+      default: return -1;
+    endcase
+  endfunction
+
+  // Restart every stream and credit count
+  function automatic void restart_streams();
+    dn_ptr = 0;
+    up_ptr = 0;
+    rmax_ptr = 0;
+    rmax_run = 0;
+    key_second_half = 1'b0;
+    last_key_cycle = -1000;
+    last_q_cycle = -1000;
+    first_block_cycle = -1;
+    first_sum_cycle = -1;
+    return_valid[0] = 1'b0;
+    return_valid[1] = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      credits[i] = credits_initial[i];
+      credits_returned[i] = 0;
+    end
+  endfunction
+
+  // Clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.952;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The checks below name cycles at the port: the value sampled at edge E is that of cycle E-1,
+  // and a value driven at edge E is at the port in cycle E.
+  always @(posedge clk) begin
+    longint sampled;
+    bit quiet;
+    bit ignored;
+    cycle++;
+    sampled = cycle - 1;
+    if (cycle == watchdog_cycles) begin
+      fail($sformatf("watchdog: %0d of %0d downlink beats sent, %0d of %0d uplink beats and %0d of %0d maxima seen",
+                     dn_ptr, dn_total, up_ptr, up_total, rmax_ptr, rmax_total));
+      finish_bench();
+    end
+
+    // Outputs are ignored from the first reset cycle to the cycle after the release, and must be 0
+    // from two cycles after the first
+    ignored = sampled >= reset_first && (reset_last < 0 || sampled <= reset_last + 1);
+    quiet = sampled >= reset_first + 2 && (reset_last < 0 || sampled <= reset_last + 1);
+    if (quiet && (up_valid !== 1'b0 || rmax_out_valid !== 1'b0 || dn_credit !== 4'd0))
+      fail("up_valid, rmax_out_valid or dn_credit is not 0 in reset");
+    if (running && !ignored && $isunknown({up_valid, rmax_out_valid, dn_credit}))
+      fail("up_valid, rmax_out_valid or dn_credit is unknown");
+
+    // Count returned credits
+    if (running && !ignored) begin
+      for (int i = 0; i < 4; i++) begin
+        if (dn_credit[i] === 1'b1) begin
+          credits[i]++;
+          credits_returned[i]++;
+          if (credits[i] > credits_initial[i])
+            fail($sformatf("credit %0d returned with no buffer of that kind outstanding", i));
+        end
+      end
+    end
+
+    // Check uplink beats and the permission rule
+    if (running && !ignored && up_valid === 1'b1) begin
+      if (!up_ready_before)
+        fail($sformatf("uplink beat %0d sent without up_ready in the cycle before", up_ptr));
+      if (up_ptr >= up_total)
+        fail($sformatf("uplink beat %0d beyond the %0d expected: kind %0d, %h", up_ptr, up_total, up_kind, up_data));
+      else if ({1'b0, up_kind, up_data} !== up_mem[up_ptr]) begin
+        fail($sformatf("uplink beat %0d differs", up_ptr));
+        if (error_count <= ERROR_PRINTS) begin
+          $display("  expected kind %0d, %h", up_mem[up_ptr][130:128], up_mem[up_ptr][127:0]);
+          $display("  seen     kind %0d, %h", up_kind, up_data);
+        end
+      end
+      if (up_kind == UP_SUM && first_sum_cycle < 0)
+        first_sum_cycle = sampled;
+      up_ptr++;
+    end
+    up_ready_before = up_ready;
+
+    // Return the group maxima three cycles after they leave the tile
+    rmax_in_valid <= return_valid[1];
+    rmax_in <= return_valid[1] ? return_value[1] : 32'd0;
+    return_valid[1] = return_valid[0];
+    return_value[1] = return_value[0];
+    return_valid[0] = 1'b0;
+    return_value[0] = 32'd0;
+
+    // Check row maxima, four consecutive cycles per group
+    if (running && !ignored && rmax_out_valid === 1'b1) begin
+      if (rmax_ptr >= rmax_total)
+        fail($sformatf("row maximum %0d beyond the %0d expected: %h", rmax_ptr, rmax_total, rmax_out));
+      else begin
+        if (rmax_out !== rmax_out_mem[rmax_ptr])
+          fail($sformatf("row maximum %0d (key block %0d, row %0d) is %h, expected %h", rmax_ptr, rmax_ptr / 32,
+                         rmax_ptr % 32, rmax_out, rmax_out_mem[rmax_ptr]));
+        return_valid[0] = 1'b1;
+        return_value[0] = rmax_in_mem[rmax_ptr];
+      end
+      rmax_ptr++;
+      rmax_run++;
+      if (rmax_run > 4)
+        fail("rmax_out_valid is 1 for more than 4 cycles");
+    end
+    else begin
+      if (rmax_run != 0 && rmax_run != 4)
+        fail($sformatf("rmax_out_valid was 1 for %0d cycles, expected 4", rmax_run));
+      rmax_run = 0;
+    end
+
+    // Enable the assertions once five cycles of history lie outside reset
+    if (!running || in_reset || reset_request)
+      assert_hold = 0;
+    else if (assert_hold < 6)
+      assert_hold++;
+    assert_on = assert_hold >= 6;
+
+    // Assert, hold and release rst_n
+    if (start_request) begin
+      start_request = 1'b0;
+      running = 1'b1;
+      reset_last = cycle;
+      rst_n <= 1'b1;
+      $display("rst_n released in cycle %0d", cycle);
+    end
+    if (reset_request) begin
+      reset_request = 1'b0;
+      in_reset = 1'b1;
+      reset_left = RESET_CYCLES;
+      reset_first = cycle;
+      reset_last = -1;
+      rst_n <= 1'b0;
+      $display("rst_n asserted in cycle %0d", cycle);
+    end
+    else if (in_reset) begin
+      reset_left--;
+      if (reset_left == 0) begin
+        in_reset = 1'b0;
+        reset_last = cycle;
+        rst_n <= 1'b1;
+        restart_streams();
+        rmax_in_valid <= 1'b0;
+        $display("rst_n released in cycle %0d", cycle);
+      end
+    end
+
+    // Drive up_ready
+    if (!up_stall)
+      up_ready <= 1'b1;
+    else if (up_stall_left > 0) begin
+      up_stall_left--;
+      up_ready <= 1'b0;
+    end
+    else if (random_up_next() % 128 == 0) begin
+      up_stall_left = 10 + int'(random_up_next() % 60);
+      up_ready <= 1'b0;
+    end
+    else
+      up_ready <= (random_up_next() % 4) != 0;
+
+    // Send the next downlink beat
+    send_downlink();
+  end
+
+  // Choose and drive this cycle's downlink beat
+  task automatic send_downlink();
+    logic [259:0] line;
+    logic [3:0] kind;
+    int credit;
+    bit send;
+    dn_valid <= 1'b0;
+    dn_kind <= 3'd0;
+    dn_data <= '0;
+
+    // Send junk in reset, which the tile must ignore
+    if (in_reset) begin
+      if (random_dn_next() % 2 == 0) begin
+        dn_valid <= 1'b1;
+        dn_kind <= 3'(random_dn_next() % 6);
+        dn_data <= {8{random_dn_next()}};
+      end
+      return;
+    end
+    if (!running || dn_ptr >= dn_total)
+      return;
+    line = dn_mem[dn_ptr];
+    kind = line[259:256];
+
+    // The second half of a key follows the first at once
+    if (key_second_half) begin
+      dn_valid <= 1'b1;
+      dn_kind <= kind[2:0];
+      dn_data <= line[255:0];
+      key_second_half = 1'b0;
+      dn_ptr++;
+      return;
+    end
+
+    // Wait at a barrier for the uplink beats the engine needs first
+    if (kind == DN_BARRIER) begin
+      if (up_ptr >= int'(line[31:0]))
+        dn_ptr++;
+      return;
+    end
+
+    // Leave random gaps, or offer a reserved kind, which takes no credit
+    if (dn_gaps && random_dn_next() % 8 == 0)
+      return;
+    if (dn_reserved && random_dn_next() % 16 == 0) begin
+      dn_valid <= 1'b1;
+      dn_kind <= 3'(6 + random_dn_next() % 2);
+      dn_data <= {8{random_dn_next()}};
+      return;
+    end
+
+    // Keep the port spacing and the credits
+    credit = credit_of(kind);
+    send = 1'b1;
+    if ((kind == DN_K || kind == DN_V) && cycle - last_key_cycle < KEY_SPACING)
+      send = 1'b0;
+    if (kind == DN_Q && cycle - last_q_cycle < Q_SPACING)
+      send = 1'b0;
+    if (credit >= 0 && dn_needs_credit[dn_ptr] && credits[credit] == 0)
+      send = 1'b0;
+    if (!send)
+      return;
+
+    if (credit >= 0 && dn_needs_credit[dn_ptr])
+      credits[credit]--;
+    if (kind == DN_K || kind == DN_V) begin
+      last_key_cycle = cycle;
+      key_second_half = 1'b1;
+    end
+    if (kind == DN_Q)
+      last_q_cycle = cycle;
+    if (kind == DN_CMD && line[3:0] == OP_BLOCK && line[4] && first_block_cycle < 0)
+      first_block_cycle = cycle;
+    dn_valid <= 1'b1;
+    dn_kind <= kind[2:0];
+    dn_data <= line[255:0];
+    dn_ptr++;
+  endtask
+
+  // Row-max channel timing, as this bench drives it
+  property rmax_group;
+    @(posedge clk) disable iff (!assert_on)
+      $fell(rmax_out_valid) |-> $past(rmax_out_valid, 2) && $past(rmax_out_valid, 3) && $past(rmax_out_valid, 4)
+                                && !$past(rmax_out_valid, 5);
+  endproperty
+
+  property rmax_return;
+    @(posedge clk) disable iff (!assert_on)
+      rmax_in_valid == $past(rmax_out_valid, 3);
+  endproperty
+
+  assert property (rmax_group)
+  else fail("rmax_out_valid is not 1 for exactly 4 cycles");
+
+  assert property (rmax_return)
+  else fail("rmax_in_valid does not follow rmax_out_valid 3 cycles later");
+
+  // Read the case files of the run
+  task automatic load_case();
+    int q_run;
+    int k_beats;
+    int v_beats;
+    bit previous_q;
+    bit blocks_counted;
+    foreach (dn_mem[i])
+      dn_mem[i] = '1;
+    foreach (up_mem[i])
+      up_mem[i] = '1;
+    foreach (rmax_out_mem[i])
+      rmax_out_mem[i] = '1;
+    foreach (rmax_in_mem[i])
+      rmax_in_mem[i] = '1;
+    $readmemh({case_dir, "/dn.hex"}, dn_mem);
+    $readmemh({case_dir, "/up.hex"}, up_mem);
+    $readmemh({case_dir, "/rmax_out.hex"}, rmax_out_mem);
+    $readmemh({case_dir, "/rmax_in.hex"}, rmax_in_mem);
+
+    // Count the lines
+    while (dn_total < DN_DEPTH && dn_mem[dn_total] !== '1)
+      dn_total++;
+    while (up_total < UP_DEPTH && up_mem[up_total] !== '1)
+      up_total++;
+    while (rmax_total < RMAX_DEPTH && rmax_out_mem[rmax_total] !== '1)
+      rmax_total++;
+    if (dn_total == 0 || dn_total == DN_DEPTH || up_total == UP_DEPTH || rmax_total == RMAX_DEPTH)
+      fail("case files missing, empty or larger than the bench memories");
+    if (rmax_total > 0 && rmax_in_mem[rmax_total - 1] === '1)
+      fail("rmax_in.hex is shorter than rmax_out.hex");
+
+    // Mark the beats that take a credit: the first Q beat of a run, the first K or V beat of a buffer,
+    // and every CMD, Y and W beat
+    k_beats = 0;
+    v_beats = 0;
+    previous_q = 1'b0;
+    blocks_counted = 1'b0;
+    for (int i = 0; i < dn_total; i++) begin
+      logic [3:0] kind;
+      kind = dn_mem[i][259:256];
+      dn_needs_credit[i] = 1'b0;
+      case (kind)
+        DN_Q: dn_needs_credit[i] = !previous_q;
+        DN_K: begin
+          dn_needs_credit[i] = k_beats % BUFFER_BEATS == 0;
+          k_beats++;
+        end
+        DN_V: begin
+          dn_needs_credit[i] = v_beats % BUFFER_BEATS == 0;
+          v_beats++;
+        end
+        DN_CMD, DN_Y, DN_W: dn_needs_credit[i] = 1'b1;
+        default: ;
+      endcase
+      if (kind == DN_CMD && dn_mem[i][3:0] == OP_BLOCK && !blocks_counted) begin
+        key_blocks++;
+        blocks_counted = dn_mem[i][5];
+      end
+      if (kind != DN_BARRIER)
+        previous_q = kind == DN_Q;
+    end
+    // Allow four times the cycles of the key blocks and streams, for reruns and stalls
+    watchdog_cycles += 8 * longint'(dn_total) + 8 * longint'(up_total) + 525 * longint'(rmax_total);
+
+    $display("case %s: %0d downlink lines, %0d uplink beats, %0d row maxima", case_dir, dn_total, up_total,
+             rmax_total);
+  endtask
+
+  // Wait for every expected beat, then check that nothing more comes
+  task automatic wait_case_end();
+    wait (dn_ptr >= dn_total && up_ptr >= up_total && rmax_ptr >= rmax_total);
+    $display("all expected beats seen at cycle %0d", cycle);
+    repeat (300) @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      if (credits[i] != credits_initial[i])
+        fail($sformatf("credit %0d: %0d of %0d held at the end", i, credits[i], credits_initial[i]));
+    $display("credits returned: Q %0d, FIFO %0d, K %0d, V %0d", credits_returned[CREDIT_Q],
+             credits_returned[CREDIT_FIFO], credits_returned[CREDIT_K], credits_returned[CREDIT_V]);
+  endtask
+
+  // Sequence the run
+  initial begin
+    #0.001;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    case_dir = {"tests/cases/tile/", test_name};
+    $display("run %s, clock period %0.3f ns", test_name, period_ns);
+    credits_initial[CREDIT_Q] = 1;
+    credits_initial[CREDIT_FIFO] = 4;
+    credits_initial[CREDIT_K] = 2;
+    credits_initial[CREDIT_V] = 2;
+    restart_streams();
+    load_case();
+    if (error_count > 0)
+      finish_bench();
+
+    case (test_name)
+      "workload", "project": ;
+      "uplink_stall": up_stall = 1'b1;
+      "credits": begin
+        dn_gaps = 1'b1;
+        dn_reserved = 1'b1;
+      end
+      "reset": ;
+      default: fail({"unknown run ", test_name});
+    endcase
+
+    // Reset, then start the streams in the first cycle out of reset
+    repeat (10) @(posedge clk);
+    start_request = 1'b1;
+    wait (running);
+
+    // Reset in mid-block, then run the case again from its start
+    if (test_name == "reset") begin
+      wait (rmax_ptr >= 12);
+      reset_request = 1'b1;
+      wait (in_reset);
+      wait (!in_reset);
+    end
+
+    wait_case_end();
+    if (test_name == "workload") begin
+      $display("FIGURE cycles %0d", cycle);
+      if (first_block_cycle < 0 || first_sum_cycle < 0 || key_blocks == 0)
+        fail("block cycles cannot be measured");
+      else begin
+        $display("first OP_BLOCK in cycle %0d, first SUM beat in cycle %0d, %0d key blocks", first_block_cycle,
+                 first_sum_cycle, key_blocks);
+        $display("FIGURE block_cycles %0d", (first_sum_cycle - first_block_cycle) / longint'(key_blocks));
+      end
+    end
+    finish_bench();
+  end
+
+endmodule
