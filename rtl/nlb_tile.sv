@@ -88,6 +88,7 @@ module nlb_tile #(
   tile_mem u_mem (
     .clk(clk),
     .rst_n(reset_n),
+    .port_rst_n(rst_n),
     .dn_valid(dn_valid),
     .dn_kind(dn_kind),
     .dn_data(dn_data),

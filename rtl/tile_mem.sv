@@ -3,6 +3,7 @@
 module tile_mem (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
 
   input  logic                  dn_valid,
   input  logic [2:0]            dn_kind,
@@ -54,8 +55,10 @@ module tile_mem (
   logic beat_v;
   logic beat_fifo;
 
+  // Reset the port register from the port itself, so the beat in the first cycle with rst_n
+  // high at the port is taken while the rest of the tile leaves reset one cycle later.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       beat_q <= 1'b0;
       beat_k <= 1'b0;
       beat_v <= 1'b0;
@@ -260,7 +263,7 @@ module tile_mem (
   assign v_next_row = v_beat[4:0] + 5'(beat_v);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       v_row <= '0;
     end else begin
       v_row <= (dn_valid && dn_kind == DN_V) ? (32'd1 << v_next_row) : '0;
