@@ -652,29 +652,28 @@ module nlb_engine_tb;
       return;
     end
 
-    // Measure block cycles at the engine ports. Tile 0's ports, where the figure is defined, are
-    // out of the bench's sight, so the span from the last V beat of the first key block to the
-    // first z beat stands in, less the output work after the last key block.
+    // Measure block cycles at the engine ports. The first K beat of key block k (k >= 2) waits
+    // for the K buffer that the last score of key block k-2 frees, so the spacing of the first K
+    // beats of blocks 2 and 3 is one key-block period.
     query_blocks = (job_count[attend] & 'hFF) + 1;
     key_blocks = ((job_count[attend] >> 8) & 'hFF) + 1;
-    last_v = job_in_first[attend] + Q_BEATS + RESIDUAL_BEATS + 2 * KEY_BEATS - 1;
-    span = int'(figure_out_cycle) - in_accept_cycle[last_v];
-    $display("last V beat of key block 0 accepted at cycle %0d, first z beat at cycle %0d", in_accept_cycle[last_v],
-             figure_out_cycle);
-    if (query_blocks != 1 || figure_out_cycle < 0)
+    if (query_blocks != 1 || key_blocks < 4) begin
       fail("block cycles cannot be measured");
-    else
-      $display("FIGURE block_cycles %0d", (span - ATTEND_OUTPUT_CYCLES) / key_blocks);
-
-    // Report the period between key blocks 0 and 1, which the K buffer credits impose on the
-    // first K beats of blocks 2 and 3
-    if (key_blocks >= 4) begin
+    end else begin
       int k2;
       int k3;
       k2 = job_in_first[attend] + Q_BEATS + RESIDUAL_BEATS + 4 * KEY_BEATS;
       k3 = k2 + 2 * KEY_BEATS;
-      $display("key block period from K buffer credits: %0d cycles", in_accept_cycle[k3] - in_accept_cycle[k2]);
+      $display("first K beat of key block 2 at cycle %0d, of key block 3 at cycle %0d", in_accept_cycle[k2],
+               in_accept_cycle[k3]);
+      $display("FIGURE block_cycles %0d", in_accept_cycle[k3] - in_accept_cycle[k2]);
     end
+
+    // Report the whole span as well, from the last V beat of key block 0 to the first z beat,
+    // less the output work after the last key block
+    last_v = job_in_first[attend] + Q_BEATS + RESIDUAL_BEATS + 2 * KEY_BEATS - 1;
+    span = int'(figure_out_cycle) - in_accept_cycle[last_v];
+    $display("span per key block, less the output work: %0d cycles", (span - ATTEND_OUTPUT_CYCLES) / key_blocks);
   endtask
 
   // Run: rst_n pulsed in mid-ingress and in mid-egress, each followed by a rerun
