@@ -120,6 +120,50 @@ module nlb_ingress (
     end
   end
 
+  // Hold the first K beat of a key block at the port until every tile has a free K buffer for it.
+  // The FIFO would otherwise take it before its buffer is free, and the key-block period is timed
+  // from its acceptance at the port.
+  logic [8:0] port_offset;
+  logic       port_key_value;
+  logic [8:0] port_offset_next;
+  logic       port_key_value_next;
+  logic       key_free_next;
+  logic       key_wait_next;
+
+  always_comb begin
+    port_offset_next = port_offset;
+    port_key_value_next = port_key_value;
+    if (accept) begin
+      if (beats_left == 18'd1) begin
+        port_offset_next = 9'd0;
+        port_key_value_next = 1'b0;
+      end else if (!port_key_value && port_offset == 9'd95) begin
+        port_offset_next = 9'd0;
+        port_key_value_next = 1'b1;
+      end else begin
+        port_offset_next = port_offset + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_start) begin
+      port_offset <= 9'd0;
+      port_key_value <= 1'b0;
+    end else begin
+      port_offset <= port_offset_next;
+      port_key_value <= port_key_value_next;
+    end
+  end
+
+  // select with the accept last, because in_valid arrives late in the cycle
+  logic key_first_held;
+  logic key_first_taken;
+
+  assign key_first_held = port_key_value & (port_offset == 9'd0);
+  assign key_first_taken = (port_offset == (port_key_value ? 9'd511 : 9'd95)) & (beats_left != 18'd1);
+  assign key_wait_next = (job_kind == JOB_ATTEND) & (accept ? key_first_taken : key_first_held) & ~key_free_next;
+
   // input FIFO
   logic [511:0] entries [FIFO_DEPTH];
   logic [1:0]   write_index;
@@ -158,7 +202,7 @@ module nlb_ingress (
         read_index <= read_index + 2'd1;
       end
       count <= count + {2'd0, port_valid} - {2'd0, pop};
-      ready_q <= accepting_next & ~job_start & (demand <= 4'(FIFO_DEPTH));
+      ready_q <= accepting_next & ~job_start & (demand <= 4'(FIFO_DEPTH)) & ~key_wait_next;
     end
   end
 
@@ -349,6 +393,16 @@ module nlb_ingress (
     assign take_v[tile] = act_key_value & key_first & (key_tile == 2'(tile)) & (section == SECTION_V);
   end
 
+  logic [1:0] k_credit_next [4];
+
+  always_comb begin
+    key_free_next = 1'b1;
+    for (int tile = 0; tile < 4; tile++) begin
+      k_credit_next[tile] = k_credit[tile] + {1'b0, credit_k[tile]} - {1'b0, take_k[tile]};
+      key_free_next = key_free_next & (k_credit_next[tile] != 2'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int tile = 0; tile < 4; tile++) begin
@@ -359,7 +413,7 @@ module nlb_ingress (
     end else begin
       for (int tile = 0; tile < 4; tile++) begin
         q_credit[tile] <= q_credit[tile] + {1'b0, credit_q[tile]} - {1'b0, take_q[tile]};
-        k_credit[tile] <= k_credit[tile] + {1'b0, credit_k[tile]} - {1'b0, take_k[tile]};
+        k_credit[tile] <= k_credit_next[tile];
         v_credit[tile] <= v_credit[tile] + {1'b0, credit_v[tile]} - {1'b0, take_v[tile]};
       end
     end

@@ -967,9 +967,14 @@ module tile_ctrl #(
                           && !issue_active && !stream_valid && !op_valid && (result_credits == 3'(RESULT_SLOTS))
                           && accumulate_idle;
 
+  // Take y rows while the partial outputs of the last key block go up, because the Q SRAM is no
+  // longer read once its scores are done.
+  logic y_take_in_send;
+
+  assign y_take_in_send = (state == STATE_SEND) && (send_mode == SEND_BLOCK) && (cmd_kind == DN_Y) && y_ready;
   assign command_start = (state == STATE_IDLE) && head_is_command;
-  assign command_pop_other = (state == STATE_IDLE) && cmd_valid && !head_is_command
-                             && ((cmd_kind != DN_Y) || y_ready);
+  assign command_pop_other = cmd_valid && !head_is_command
+                             && (((state == STATE_IDLE) && ((cmd_kind != DN_Y) || y_ready)) || y_take_in_send);
   assign cmd_pop = command_start || command_pop_other || plan_pop_block || load_pop;
 
   always_ff @(posedge clk) begin
