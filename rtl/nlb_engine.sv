@@ -279,21 +279,23 @@ module nlb_engine #(
 
   assign scan_out[7:0] = 8'd0;
 
-  for (genvar tile = 0; tile < 4; tile++) begin : g_tile
-    logic         tile_rst_n;
-    logic         dn_valid;
-    logic [2:0]   dn_kind;
-    logic [255:0] dn_data;
-    logic [3:0]   dn_credit;
-    logic         tile_up_valid;
-    logic [2:0]   tile_up_kind;
-    logic [127:0] tile_up_data;
-    logic         tile_up_ready;
-    logic         rmax_out_valid;
-    logic [31:0]  rmax_out;
-    logic         rmax_in_valid;
-    logic [31:0]  rmax_in;
-    logic [3:0]   credit;
+  // tile-side signals of the stages
+  logic [3:0]        tile_rst_n;
+  logic [3:0]        tile_dn_valid;
+  logic [3:0][2:0]   tile_dn_kind;
+  logic [3:0][255:0] tile_dn_data;
+  logic [3:0][3:0]   tile_dn_credit;
+  logic [3:0]        tile_up_valid;
+  logic [3:0][2:0]   tile_up_kind;
+  logic [3:0][127:0] tile_up_data;
+  logic [3:0]        tile_up_ready;
+  logic [3:0]        tile_rmax_out_valid;
+  logic [3:0][31:0]  tile_rmax_out;
+  logic [3:0]        tile_rmax_in_valid;
+  logic [3:0][31:0]  tile_rmax_in;
+
+  for (genvar tile = 0; tile < 4; tile++) begin : g_stage
+    logic [3:0] credit;
 
     nlb_tile_stage u_stage (
       .clk(clk),
@@ -304,58 +306,131 @@ module nlb_engine #(
       .ingress_valid(ingress_valid[tile]),
       .ingress_kind(ingress_kind[3*tile +: 3]),
       .ingress_data(ingress_data[256*tile +: 256]),
-      .tile_dn_valid(dn_valid),
-      .tile_dn_kind(dn_kind),
-      .tile_dn_data(dn_data),
-      .tile_up_valid(tile_up_valid),
-      .tile_up_kind(tile_up_kind),
-      .tile_up_data(tile_up_data),
-      .tile_dn_credit(dn_credit),
+      .tile_dn_valid(tile_dn_valid[tile]),
+      .tile_dn_kind(tile_dn_kind[tile]),
+      .tile_dn_data(tile_dn_data[tile]),
+      .tile_up_valid(tile_up_valid[tile]),
+      .tile_up_kind(tile_up_kind[tile]),
+      .tile_up_data(tile_up_data[tile]),
+      .tile_dn_credit(tile_dn_credit[tile]),
       .up_valid(up_valid[tile]),
       .up_kind(up_kind[3*tile +: 3]),
       .up_data(up_data[128*tile +: 128]),
       .credit(credit),
       .up_ready(up_ready[tile]),
-      .tile_up_ready(tile_up_ready),
-      .tile_rmax_out_valid(rmax_out_valid),
-      .tile_rmax_out(rmax_out),
+      .tile_up_ready(tile_up_ready[tile]),
+      .tile_rmax_out_valid(tile_rmax_out_valid[tile]),
+      .tile_rmax_out(tile_rmax_out[tile]),
       .rmax_valid(rmax_valid[tile]),
       .rmax_key(rmax_key[32*tile +: 32]),
       .group_valid(group_valid),
       .group_key(group_key),
-      .tile_rmax_in_valid(rmax_in_valid),
-      .tile_rmax_in(rmax_in),
-      .tile_rst_n(tile_rst_n)
+      .tile_rmax_in_valid(tile_rmax_in_valid[tile]),
+      .tile_rmax_in(tile_rmax_in[tile]),
+      .tile_rst_n(tile_rst_n[tile])
     );
 
     assign credit_q[tile] = credit[nlb_pkg::CREDIT_Q];
     assign credit_cmd[tile] = credit[nlb_pkg::CREDIT_CMD];
     assign credit_k[tile] = credit[nlb_pkg::CREDIT_K];
     assign credit_v[tile] = credit[nlb_pkg::CREDIT_V];
-
-    nlb_tile #(
-      .NLB_COLUMNS(NLB_COLUMNS)
-    ) u_tile (
-      .clk(clk),
-      .rst_n(tile_rst_n),
-      .scan_en(scan_en),
-      .test_mode(test_mode),
-      .scan_in(scan_in[8+16*tile +: 16]),
-      .scan_out(scan_out[8+16*tile +: 16]),
-      .dn_valid(dn_valid),
-      .dn_kind(dn_kind),
-      .dn_data(dn_data),
-      .dn_credit(dn_credit),
-      .up_valid(tile_up_valid),
-      .up_kind(tile_up_kind),
-      .up_data(tile_up_data),
-      .up_ready(tile_up_ready),
-      .rmax_out_valid(rmax_out_valid),
-      .rmax_out(rmax_out),
-      .rmax_in_valid(rmax_in_valid),
-      .rmax_in(rmax_in)
-    );
   end
+
+  // tile 0
+  nlb_tile #(
+    .NLB_COLUMNS(NLB_COLUMNS)
+  ) u_tile_0 (
+    .clk(clk),
+    .rst_n(tile_rst_n[0]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[23:8]),
+    .scan_out(scan_out[23:8]),
+    .dn_valid(tile_dn_valid[0]),
+    .dn_kind(tile_dn_kind[0]),
+    .dn_data(tile_dn_data[0]),
+    .dn_credit(tile_dn_credit[0]),
+    .up_valid(tile_up_valid[0]),
+    .up_kind(tile_up_kind[0]),
+    .up_data(tile_up_data[0]),
+    .up_ready(tile_up_ready[0]),
+    .rmax_out_valid(tile_rmax_out_valid[0]),
+    .rmax_out(tile_rmax_out[0]),
+    .rmax_in_valid(tile_rmax_in_valid[0]),
+    .rmax_in(tile_rmax_in[0])
+  );
+
+  // tile 1
+  nlb_tile #(
+    .NLB_COLUMNS(NLB_COLUMNS)
+  ) u_tile_1 (
+    .clk(clk),
+    .rst_n(tile_rst_n[1]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[39:24]),
+    .scan_out(scan_out[39:24]),
+    .dn_valid(tile_dn_valid[1]),
+    .dn_kind(tile_dn_kind[1]),
+    .dn_data(tile_dn_data[1]),
+    .dn_credit(tile_dn_credit[1]),
+    .up_valid(tile_up_valid[1]),
+    .up_kind(tile_up_kind[1]),
+    .up_data(tile_up_data[1]),
+    .up_ready(tile_up_ready[1]),
+    .rmax_out_valid(tile_rmax_out_valid[1]),
+    .rmax_out(tile_rmax_out[1]),
+    .rmax_in_valid(tile_rmax_in_valid[1]),
+    .rmax_in(tile_rmax_in[1])
+  );
+
+  // tile 2
+  nlb_tile #(
+    .NLB_COLUMNS(NLB_COLUMNS)
+  ) u_tile_2 (
+    .clk(clk),
+    .rst_n(tile_rst_n[2]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[55:40]),
+    .scan_out(scan_out[55:40]),
+    .dn_valid(tile_dn_valid[2]),
+    .dn_kind(tile_dn_kind[2]),
+    .dn_data(tile_dn_data[2]),
+    .dn_credit(tile_dn_credit[2]),
+    .up_valid(tile_up_valid[2]),
+    .up_kind(tile_up_kind[2]),
+    .up_data(tile_up_data[2]),
+    .up_ready(tile_up_ready[2]),
+    .rmax_out_valid(tile_rmax_out_valid[2]),
+    .rmax_out(tile_rmax_out[2]),
+    .rmax_in_valid(tile_rmax_in_valid[2]),
+    .rmax_in(tile_rmax_in[2])
+  );
+
+  // tile 3
+  nlb_tile #(
+    .NLB_COLUMNS(NLB_COLUMNS)
+  ) u_tile_3 (
+    .clk(clk),
+    .rst_n(tile_rst_n[3]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[71:56]),
+    .scan_out(scan_out[71:56]),
+    .dn_valid(tile_dn_valid[3]),
+    .dn_kind(tile_dn_kind[3]),
+    .dn_data(tile_dn_data[3]),
+    .dn_credit(tile_dn_credit[3]),
+    .up_valid(tile_up_valid[3]),
+    .up_kind(tile_up_kind[3]),
+    .up_data(tile_up_data[3]),
+    .up_ready(tile_up_ready[3]),
+    .rmax_out_valid(tile_rmax_out_valid[3]),
+    .rmax_out(tile_rmax_out[3]),
+    .rmax_in_valid(tile_rmax_in_valid[3]),
+    .rmax_in(tile_rmax_in[3])
+  );
 
   // uplink buffers
   logic [3:0]   head_valid;
