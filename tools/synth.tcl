@@ -1,0 +1,76 @@
+# Synthesis of one level with gatesyn
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+set platform $::env(PLATFORM_DIR)
+file mkdir $out
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# Read the SS libraries of every threshold
+# The first file sets the time unit, so the standard cells come first and the macros last.
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+foreach macro $::env(SYNTH_MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Read the hardened blocks' timing views
+# A block that is a library cell stays one instance, written without the RTL's parameters.
+foreach view $::env(SYNTH_BLOCK_LIBS) {
+  read_liberty $view
+}
+
+# Keep sequential cells in LVT
+# Flip-flops, latches and clock gates are LVT at every level, so SLVT stays a budget for the
+# logic of critical paths. DFFHQx4 has no scan twin, and the layout swaps flops for scan flops.
+set_dont_use {
+  *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL
+  *SDF*_ASAP7_75t_R *SDF*_ASAP7_75t_SL
+  *DHL*_ASAP7_75t_R *DHL*_ASAP7_75t_SL
+  *DLL*_ASAP7_75t_R *DLL*_ASAP7_75t_SL
+  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+  DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+  SDF*_ASAP7_75t_L
+}
+
+# Read the layout views for the wire estimate
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(SYNTH_MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
+flow_source $platform/setRC.tcl
+
+# Read the design
+# Registers keep their names and are neither joined nor dropped as constants, so that the
+# sign-off comparison with the RTL finds each of them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Build the score, P and transpose buffers from flip-flops
+# They are read and written every cycle at several ports, which no SRAM macro of the kit offers.
+set_memory_limit 32768
+
+# Keep the hardened blocks as black boxes
+foreach box $::env(SYNTH_BLACKBOX) {
+  read_rtl -blackbox $box
+}
+read_rtl -top $top {*}$::env(SYNTH_RTL)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -effort medium
+
+# Write the netlist and the cell counts
+write_netlist $out/synth.v
+report_results > $out/synth_results.rpt
+report_cell_usage -flat > $out/synth_cells.rpt
+report_checks -path_count 20 > $out/synth_timing.rpt
