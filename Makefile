@@ -1,0 +1,118 @@
+# Aoudad-NLB build
+
+include tools/tools.mk
+
+BUILD := build
+TILE_DIR := $(BUILD)/nlb_tile
+ENGINE_DIR := $(BUILD)/nlb_engine
+
+TILE_RTL ?= $(shell python3 flow/rtl_files.py designs/nlb_tile.json)
+ENGINE_RTL ?= $(shell python3 flow/rtl_files.py designs/nlb_engine.json)
+
+TILE_MACROS := fakeram_256x128 fakeram_256x64
+ENGINE_MACROS := fakeram7_256x256 fakeram_256x128
+TILE_LEF := $(TILE_DIR)/nlb_tile.lef
+TILE_LIB := $(TILE_DIR)/nlb_tile_ss.lib
+TILE_VIEWS := $(TILE_LEF) $(TILE_LIB) $(TILE_DIR)/nlb_tile_tt.lib $(TILE_DIR)/nlb_tile_ff.lib
+
+# Layout settings of each level
+# Signals route from M2 up, since M1 holds the cells' own pins and rails.
+TILE_ENV := LEVEL=nlb_tile BUILD_DIR=$(TILE_DIR) MACROS="$(TILE_MACROS)" BLOCKS="" \
+  SIGNAL_LAYERS=M2-M6 PLACE_DENSITY=0.65
+ENGINE_ENV := LEVEL=nlb_engine BUILD_DIR=$(ENGINE_DIR) MACROS="$(ENGINE_MACROS)" \
+  BLOCKS=$(TILE_DIR)/nlb_tile SIGNAL_LAYERS=M2-M7 PLACE_DENSITY=0.65
+
+# A stage that fails leaves no output behind, so that the next run repeats it.
+.DELETE_ON_ERROR:
+
+.PHONY: synth-tile synth-engine place-tile place-engine early-tile early-engine \
+  images pin-order check-floorplan test-check-floorplan FORCE
+
+synth-tile: $(TILE_DIR)/synth.v
+synth-engine: $(ENGINE_DIR)/synth.v
+place-tile: $(TILE_DIR)/place_detail.odb $(TILE_VIEWS)
+place-engine: $(ENGINE_DIR)/place_detail.odb
+images: $(TILE_DIR)/nlb_tile.png $(ENGINE_DIR)/nlb_engine.png
+
+# Each stage has a stamp of its inputs' content, which changes only when they do, so a stage
+# reruns when what it reads has changed and never for a date alone.
+STAMP = @python3 flow/stamp.py $@
+
+# Synthesis
+$(TILE_DIR)/synth.stamp: FORCE
+	$(STAMP) $(TILE_RTL) constraints/nlb_tile.sdc tools/synth.tcl
+$(TILE_DIR)/synth.v: $(TILE_DIR)/synth.stamp
+	$(call synthesize,nlb_tile,$(TILE_DIR),$(TILE_RTL),constraints/nlb_tile.sdc,$(TILE_MACROS),,)
+
+# The engine takes the placed tile's timing view for its four tiles.
+$(ENGINE_DIR)/synth.stamp: $(TILE_LIB) FORCE
+	$(STAMP) $(ENGINE_RTL) $(TILE_LIB) constraints/nlb_engine.sdc tools/synth.tcl
+$(ENGINE_DIR)/synth.v: $(ENGINE_DIR)/synth.stamp
+	$(call synthesize,nlb_engine,$(ENGINE_DIR),$(ENGINE_RTL),constraints/nlb_engine.sdc,$(ENGINE_MACROS),nlb_tile,$(TILE_LIB))
+
+# Layout stages of one level
+# $(call layout_stages,LEVEL,DIR,ENV,EXTRA_INPUTS)
+define layout_stages
+$(2)/floorplan.stamp: $(2)/synth.v $(4) FORCE
+	$$(STAMP) $(2)/synth.v $(4) constraints/$(1).sdc flow/load.tcl flow/floorplan.tcl \
+	  flow/$(1)_outline.tcl flow/$(1)_pins.tcl flow/$(1)_grid.tcl flow/scan_swap.tcl \
+	  flow/netlist_walk.tcl $(3)
+$(2)/floorplan.odb: $(2)/floorplan.stamp
+	$(3) $$(call lay_out,flow/floorplan.tcl,$(2)/floorplan.log)
+
+$(2)/place_global.stamp: $(2)/floorplan.odb FORCE
+	$$(STAMP) $(2)/floorplan.odb constraints/$(1).sdc flow/load.tcl flow/place.tcl \
+	  flow/scan_stitch.tcl flow/netlist_walk.tcl $(3)
+$(2)/place_global.odb: $(2)/place_global.stamp
+	$(3) $$(call lay_out,flow/place.tcl,$(2)/place_global.log)
+
+$(2)/place_detail.stamp: $(2)/place_global.odb FORCE
+	$$(STAMP) $(2)/place_global.odb constraints/$(1).sdc flow/load.tcl flow/detail.tcl $(3)
+$(2)/place_detail.odb: $(2)/place_detail.stamp
+	$(3) $$(call lay_out,flow/detail.tcl,$(2)/place_detail.log)
+
+$(2)/$(1).png: $(2)/place_detail.odb flow/image.tcl
+	$(3) QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  openroad -exit flow/image.tcl > $(2)/image.log 2>&1
+endef
+
+$(eval $(call layout_stages,nlb_tile,$(TILE_DIR),$(TILE_ENV),))
+$(eval $(call layout_stages,nlb_engine,$(ENGINE_DIR),$(ENGINE_ENV),$(TILE_VIEWS)))
+
+# Tile views for the engine
+$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/place_detail.odb FORCE
+	$(STAMP) $(TILE_DIR)/place_detail.odb constraints/nlb_tile.sdc flow/load.tcl flow/abstract.tcl
+$(TILE_VIEWS) &: $(TILE_DIR)/abstract.stamp
+	$(TILE_ENV) CORNER=SS $(call lay_out,flow/abstract.tcl,$(TILE_DIR)/abstract_ss.log)
+	$(TILE_ENV) CORNER=TT $(call lay_out,flow/abstract.tcl,$(TILE_DIR)/abstract_tt.log)
+	$(TILE_ENV) CORNER=FF $(call lay_out,flow/abstract.tcl,$(TILE_DIR)/abstract_ff.log)
+
+# Engine pin order
+pin-order:
+	python3 flow/engine_pins.py > flow/engine_pins_south.txt
+
+# Early sign-off on the placed layouts
+SIGNOFF_JOBS ?= 8
+EARLY_OUT ?=
+early-tile: $(TILE_DIR)/place_detail.odb
+	signoff run signoff/nlb_tile.toml --early $(TILE_DIR)/place_detail.def -j $(SIGNOFF_JOBS) \
+	  $(if $(EARLY_OUT),--out $(EARLY_OUT)/nlb_tile)
+early-engine: $(ENGINE_DIR)/place_detail.odb
+	signoff run signoff/nlb_engine.toml --early $(ENGINE_DIR)/place_detail.def -j $(SIGNOFF_JOBS) \
+	  $(if $(EARLY_OUT),--out $(EARLY_OUT)/nlb_engine)
+
+# Floorplan and scan targets
+check-floorplan: $(TILE_DIR)/place_detail.odb $(ENGINE_DIR)/place_detail.odb
+	python3 flow/engine_pins.py | cmp - flow/engine_pins_south.txt
+	$(TILE_ENV) DEF=$(TILE_DIR)/place_detail.def $(call layout_script,flow/check_floorplan.tcl)
+	$(ENGINE_ENV) DEF=$(ENGINE_DIR)/place_detail.def $(call layout_script,flow/check_floorplan.tcl)
+
+# Show that the check fails on a tile whose pin has moved to the wrong edge
+test-check-floorplan: $(TILE_DIR)/place_detail.odb
+	python3 flow/move_pin.py $(TILE_DIR)/place_detail.def 'dn_data[0]' > $(TILE_DIR)/moved_pin.def
+	! $(TILE_ENV) DEF=$(TILE_DIR)/moved_pin.def $(call layout_script,flow/check_floorplan.tcl) \
+	  > $(TILE_DIR)/moved_pin.log 2>&1
+	grep 'FAIL: pin dn_data\[0\] is on the north edge' $(TILE_DIR)/moved_pin.log
+	@echo "check-floorplan: the moved pin is refused"
+
+FORCE:

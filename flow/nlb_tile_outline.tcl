@@ -1,0 +1,119 @@
+# Tile outline and SRAM arrangement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.27
+set site_width 0.054
+
+# Sum the synthesized cell and SRAM areas
+set cell_area 0.0
+set scan_growth 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_L$} [$master getName] -> drive]} {
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_L]
+    set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
+    set scan_growth [expr {$scan_growth + $scan_area - $area}]
+  }
+}
+
+# Size the square core for 63% utilization
+# The scan flip-flops are counted exactly, and the clock tree and timing repair are given 10%
+# of the scan netlist's cell area on top, so that the finished tile lands near 63%.
+set utilization 0.63
+set placed_area [expr {($cell_area + $scan_growth) * 1.10}]
+set core_side [expr {sqrt(($placed_area + $macro_area) / $utilization)}]
+set core_side [expr {ceil($core_side / $row_height) * $row_height}]
+set margin [expr {4 * $row_height}]
+set die_side [expr {$core_side + 2 * $margin}]
+puts [format "tile: cells %.0f um2, scan growth %.0f um2, SRAMs %.0f um2" $cell_area $scan_growth $macro_area]
+puts [format "tile: core side %.2f um for %.0f um2 of placed cells" $core_side $placed_area]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $margin $margin [expr {$margin + $core_side}] [expr {$margin + $core_side}]]
+
+# Find the SRAMs by their wrapper instances
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[regexp {(u_kbuf|u_vbuf|u_acc)([01])\.u_macro$} [$inst getName] -> kind index]} {
+    set sram($kind$index) $inst
+  } elseif {[regexp {u_qbuf\.u_macro$} [$inst getName]]} {
+    set sram(u_qbuf) $inst
+  }
+}
+foreach name {u_kbuf0 u_kbuf1 u_vbuf0 u_vbuf1 u_acc0 u_acc1 u_qbuf} {
+  if {![info exists sram($name)]} {
+    error "tile floorplan: no SRAM instance $name"
+  }
+}
+
+# Snap a coordinate to the placement grid
+proc snap {value step} {
+  expr {round($value / $step) * $step}
+}
+
+set core_left $margin
+set core_right [expr {$margin + $core_side}]
+set core_bottom $margin
+set core_top [expr {$margin + $core_side}]
+set channel [snap 8.0 $site_width]
+
+# Place the K pair on the west edge of the south half
+# Both are mirrored so that their pins face east: K0 sends its pins across the channel,
+# K1 straight into the array.
+set k_master [$sram(u_kbuf0) getMaster]
+set sram_width [expr {[$k_master getWidth] / double($dbu)}]
+set x $core_left
+foreach name {u_kbuf0 u_kbuf1} {
+  place_macro -macro_name [$sram($name) getName] -location [list $x $core_bottom] -orientation MY -exact
+  set x [snap [expr {$x + $sram_width + $channel}] $site_width]
+}
+
+# Place the V pair as its mirror on the east edge, pins facing west
+set x [expr {$core_right - $sram_width}]
+foreach name {u_vbuf0 u_vbuf1} {
+  place_macro -macro_name [$sram($name) getName] -location [list $x $core_bottom] -orientation R0 -exact
+  set x [snap [expr {$x - $sram_width - $channel}] $site_width]
+}
+
+# Place the accumulator and Q SRAMs in a row on the north edge
+# They stand upright like the K pair, between the K and V columns so that nothing stacks,
+# with their pins facing east into the logic under and beside them. Turned to face south,
+# the row would need 226 um of edge, more than a tile of the planned 177 um side has, and
+# the macros' M4 pins would lie across their routing direction.
+set row_width 0.0
+foreach name {u_acc0 u_acc1 u_qbuf} {
+  set row_width [expr {$row_width + [[$sram($name) getMaster] getWidth] / double($dbu)}]
+}
+set row_width [expr {$row_width + 2 * $channel}]
+set x [snap [expr {($core_left + $core_right - $row_width) / 2}] $site_width]
+foreach name {u_acc0 u_acc1 u_qbuf} {
+  set master [$sram($name) getMaster]
+  set y [expr {$core_top - [$master getHeight] / double($dbu)}]
+  place_macro -macro_name [$sram($name) getName] -location [list $x $y] -orientation MY -exact
+  set x [snap [expr {$x + [$master getWidth] / double($dbu) + $channel}] $site_width]
+}
+
+# Fix every SRAM
+foreach name [array names sram] {
+  $sram($name) setPlacementStatus FIRM
+}
+
+# Record the pin channels
+# Each channel carries the 270 pins of the SRAM that faces it and is left to the router.
+set pin_channels {}
+foreach {west east} {u_kbuf0 u_kbuf1 u_vbuf1 u_vbuf0 u_acc0 u_acc1 u_acc1 u_qbuf} {
+  set west_box [$sram($west) getBBox]
+  set east_box [$sram($east) getBBox]
+  lappend pin_channels [list [$west_box xMax] [expr {max([$west_box yMin], [$east_box yMin])}] \
+    [$east_box xMin] [expr {min([$west_box yMax], [$east_box yMax])}]]
+}

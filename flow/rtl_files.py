@@ -1,0 +1,8 @@
+#!/usr/bin/env python3
+# RTL file list of a level
+
+import json
+import sys
+
+design = json.load(open(sys.argv[1]))
+print(" ".join(design["files"]))

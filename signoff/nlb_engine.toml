@@ -1,0 +1,130 @@
+# Engine sign-off
+include = "signoff/nlb_engine.limits.toml"
+design = "designs/nlb_engine.json"
+
+[files]
+synth = "build/nlb_engine/synth.v"
+def = "build/nlb_engine/final.def"
+gds = "build/nlb_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nlb_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nlb_engine.sdc"]
+
+# Port budgets beyond the specification's
+# Shift keeps the functional ports' budgets in nanoseconds. In functional mode the chain ends
+# have 30% of their clock's period, and every port that the specification gives no budget has
+# the same driver and load as the APB.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Hardened tile, placed four times
+[[macro]]
+name = "nlb_tile"
+lef = "build/nlb_tile/nlb_tile.lef"
+gds = "build/nlb_tile/final.gds"
+lib = { slow = "build/nlb_tile/nlb_tile_ss.lib", typical = "build/nlb_tile/nlb_tile_tt.lib", fast = "build/nlb_tile/nlb_tile_ff.lib" }
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the engine's flip-flops for scan flip-flops and stitches its 8 chains by placement; chains 8 to 71 pass through the tiles"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "raw resets, asserted asynchronously and released through each domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives each domain's reset register straight from the pin while the clocks shift"
+
+# Test controls
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "set before the clocks start and held through each functional or test run"
+
+# Configuration snapshot, APB to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request"]
+reason = "start request of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.hold_kind", "u_cfg_cdc.hold_count"]
+reason = "job fields held under the request, captured by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.ack"]
+reason = "acknowledge of the configuration handshake"
+
+# Status snapshot, core to APB
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_cdc.request"]
+reason = "snapshot request of the four-phase status handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_cdc.ack"]
+reason = "acknowledge of the status handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cdc.snapshot"]
+reason = "busy and fresh bits held under the acknowledge, captured by the APB side only after the synchronized acknowledge"
