@@ -283,12 +283,15 @@ module tile_accumulate #(
   // free the entry after the last lane of its last word
   assign pop = lane_active && (lane == 2'd3) && lane_last_word;
 
-  // collect the lanes into the word
+  // Collect the lanes into the word through constant slices. A part-select with a variable base
+  // as the target is lowered to a shift by a negative amount, which some simulators misread.
   logic [127:0] assembled;
 
   always_ff @(posedge clk) begin
-    if (rs_out_valid) begin
-      assembled[32 * rs_out_tag[10:9] +: 32] <= rs_out;
+    for (int index = 0; index < 4; index++) begin
+      if (rs_out_valid && rs_out_tag[10:9] == 2'(index)) begin
+        assembled[32 * index +: 32] <= rs_out;
+      end
     end
   end
 
