@@ -67,6 +67,12 @@ foreach box $::env(SYNTH_BLACKBOX) {
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Gate the clocks of register words
+# Most registers are words of 32 bits or more that load under one enable (score, P and
+# transpose buffers, held operands), so a gate per word saves its multiplexers. The layout
+# connects each inferred gate's test enable to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 32
+
 synthesize -effort medium
 
 # Write the netlist and the cell counts
