@@ -56,5 +56,28 @@ foreach inst $flops {
   odb::dbInst_destroy $inst
   incr swapped
 }
+# Open every clock gate in shift
+# Synthesis ties the test enable of the gates it infers low, so those registers would stop
+# shifting while their enable is low. Each such pin moves to scan_en, and a tie cell left
+# without a load goes.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_enable} continue
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr gates
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "scan: $gates inferred clock gates take scan_en as their test enable"
+
 global_connect
 puts "scan: $swapped flip-flops swapped for scan flip-flops, $kept synchronizer first stages kept plain"

@@ -1,7 +1,7 @@
 // Aoudad-NLB engine
 
 module nlb_engine #(
-  parameter int NLB_COLUMNS = 8
+  parameter int NLB_COLUMNS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

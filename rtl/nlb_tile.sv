@@ -1,7 +1,7 @@
 // Attention tile
 
 module nlb_tile #(
-  parameter int NLB_COLUMNS = 8
+  parameter int NLB_COLUMNS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
