@@ -18,3 +18,9 @@ layout_script = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) laypnr -e
 # Run one layout stage, its output in a log
 # $(call lay_out,SCRIPT,LOG)
 lay_out = $(call layout_script,$(1)) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# Run one bench run in the four-state simulator, which must end on BENCH PASS
+# $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
+simulate = poppy sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1 \
+  && tail -1 $(4) | grep -qx 'BENCH PASS' \
+  || { tail -20 $(4); echo "bench: $(3) failed, see $(4)"; exit 1; }
