@@ -26,7 +26,8 @@ ENGINE_ENV := LEVEL=nlb_engine BUILD_DIR=$(ENGINE_DIR) MACROS="$(ENGINE_MACROS)"
 .DELETE_ON_ERROR:
 
 .PHONY: synth-tile synth-engine place-tile place-engine early-tile early-engine \
-  images pin-order check-floorplan test-check-floorplan FORCE
+  images pin-order check-floorplan test-check-floorplan check-slack test-model function-tile \
+  function-engine four-state-tile four-state-engine ci FORCE
 
 synth-tile: $(TILE_DIR)/synth.v
 synth-engine: $(ENGINE_DIR)/synth.v
@@ -114,5 +115,54 @@ test-check-floorplan: $(TILE_DIR)/place_detail.odb
 	  > $(TILE_DIR)/moved_pin.log 2>&1
 	grep 'FAIL: pin dn_data\[0\] is on the north edge' $(TILE_DIR)/moved_pin.log
 	@echo "check-floorplan: the moved pin is refused"
+
+# Placed setup slack at SS against the pending list
+check-slack: $(TILE_DIR)/place_detail.odb $(ENGINE_DIR)/place_detail.odb
+	python3 flow/check_placed_slack.py nlb_tile $(TILE_DIR)/place_detail_timing.rpt signoff/pending
+	python3 flow/check_placed_slack.py nlb_engine $(ENGINE_DIR)/place_detail_timing.rpt signoff/pending
+
+# Reference model and its cases
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests
+
+# Sign-off of the RTL and benches of each level
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+function-tile:
+	signoff run signoff/nlb_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/nlb_tile.function
+function-engine:
+	signoff run signoff/nlb_engine.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/nlb_engine.function
+
+# Every bench run of a level in the four-state simulator
+# $(call four_state_bench,LEVEL)
+define four_state_bench
+	@mkdir -p $(BUILD)/four_state/$(1)
+	python3 flow/bench_runs.py designs/$(1).json files > $(BUILD)/four_state/$(1)/files.f
+	@python3 flow/bench_runs.py designs/$(1).json runs | while read -r plusargs; do \
+	  name=$$(echo $$plusargs | sed 's/+period_ns=.*//; s/^+//; s/[+ =]/_/g; s/_*$//'); \
+	  echo "bench: four-state run $$plusargs"; \
+	  $(call simulate,$(BUILD)/four_state/$(1)/files.f,$$(python3 flow/bench_runs.py designs/$(1).json top),$$plusargs,$(BUILD)/four_state/$(1)/$$name.log) || exit 1; \
+	done
+endef
+
+four-state-tile:
+	$(call four_state_bench,nlb_tile)
+four-state-engine:
+	$(call four_state_bench,nlb_engine)
+
+# Continuous integration: model, RTL and benches, both levels placed at full size, early
+# sign-off of each placed level, and the project's floorplan, scan and slack checks
+ci:
+	$(MAKE) test-model
+	$(MAKE) function-tile
+	$(MAKE) function-engine
+	$(MAKE) four-state-tile
+	$(MAKE) four-state-engine
+	$(MAKE) place-tile
+	$(MAKE) place-engine
+	$(MAKE) early-tile EARLY_OUT=$(BUILD)/ci/early
+	$(MAKE) early-engine EARLY_OUT=$(BUILD)/ci/early
+	$(MAKE) check-floorplan
+	$(MAKE) test-check-floorplan
+	$(MAKE) check-slack
 
 FORCE:
