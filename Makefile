@@ -138,7 +138,7 @@ define four_state_bench
 	@mkdir -p $(BUILD)/four_state/$(1)
 	python3 flow/bench_runs.py designs/$(1).json files > $(BUILD)/four_state/$(1)/files.f
 	@python3 flow/bench_runs.py designs/$(1).json runs | while read -r plusargs; do \
-	  name=$$(echo $$plusargs | sed 's/+period_ns=.*//; s/^+//; s/[+ =]/_/g; s/_*$//'); \
+	  name=$$(echo $$plusargs | sed 's/+period_ns=.*//; s/^+//; s/[+ =]/_/g; s/_*$$//'); \
 	  echo "bench: four-state run $$plusargs"; \
 	  $(call simulate,$(BUILD)/four_state/$(1)/files.f,$$(python3 flow/bench_runs.py designs/$(1).json top),$$plusargs,$(BUILD)/four_state/$(1)/$$name.log) || exit 1; \
 	done

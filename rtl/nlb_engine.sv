@@ -432,6 +432,15 @@ module nlb_engine #(
     .rmax_in(tile_rmax_in[3])
   );
 
+  // check the row-max lockstep
+  // The reduction has no flow control, so all four tiles must send their maxima in the same
+  // cycle, and the group maxima must be at every tile port three cycles later.
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    (tile_rmax_out_valid == 4'b0000) || (tile_rmax_out_valid == 4'b1111));
+
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    $past(tile_rmax_out_valid[0], 3) |-> (tile_rmax_in_valid == 4'b1111));
+
   // uplink buffers
   logic [3:0]   head_valid;
   logic [11:0]  head_kind;
