@@ -26,7 +26,7 @@ ENGINE_ENV := LEVEL=nlb_engine BUILD_DIR=$(ENGINE_DIR) MACROS="$(ENGINE_MACROS)"
 .DELETE_ON_ERROR:
 
 .PHONY: synth-tile synth-engine place-tile place-engine early-tile early-engine \
-  images pin-order check-floorplan test-check-floorplan check-slack test-model function-tile \
+  images record-images pin-order check-floorplan test-check-floorplan check-slack test-model function-tile \
   function-engine four-state-tile four-state-engine ci FORCE
 
 synth-tile: $(TILE_DIR)/synth.v
@@ -115,6 +115,16 @@ test-check-floorplan: $(TILE_DIR)/place_detail.odb
 	  > $(TILE_DIR)/moved_pin.log 2>&1
 	grep 'FAIL: pin dn_data\[0\] is on the north edge' $(TILE_DIR)/moved_pin.log
 	@echo "check-floorplan: the moved pin is refused"
+
+# Committed layout pictures of the placed levels, the tile also small for the README
+record-images: $(TILE_DIR)/place_detail.odb $(ENGINE_DIR)/place_detail.odb
+	@mkdir -p runs/images
+	$(TILE_ENV) IMAGE=runs/images/nlb_tile_placed.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/image.tcl > $(TILE_DIR)/image.log 2>&1
+	$(TILE_ENV) IMAGE=runs/images/nlb_tile_small.png IMAGE_WIDTH=360 DENSITY_MAP=1 QT_QPA_PLATFORM=offscreen \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/image.tcl > $(TILE_DIR)/image_small.log 2>&1
+	$(ENGINE_ENV) IMAGE=runs/images/nlb_engine_placed.png DENSITY_MAP=1 QT_QPA_PLATFORM=offscreen \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/image.tcl > $(ENGINE_DIR)/image.log 2>&1
 
 # Placed setup slack at SS against the pending list
 check-slack: $(TILE_DIR)/place_detail.odb $(ENGINE_DIR)/place_detail.odb

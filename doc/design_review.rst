@@ -34,14 +34,14 @@ Review of the plan
        channels.
      - Engine ``workload`` (``block_cycles`` within its limit), tile ``workload``, and the
        reference model's check of PV against a direct product
-     - open
+     - passes at two columns (R06); the locked 4,160 stays open, see the README
    * - DR-2
      - Row sums were not rescaled when the maximum rises. With V = 1, a first key block of zero
        scores and a second with one score of 10 give y = 0.004 instead of 1.
      - high
      - ``l = a l + sum(P)`` with the same BF16 factor a as the accumulator.
      - Engine ``rising_max``, and the reference model against a direct floating-point softmax
-     - open
+     - passes
    * - DR-3
      - With keys ``64t`` to ``64t+63`` sent to tile t, one tile takes a beat every 4 cycles, so a
        key block loads in 2,048 cycles and the mean exceeds the throughput limit for up to 8 key
@@ -49,7 +49,7 @@ Review of the plan
      - medium
      - Key i goes to tile ``i mod 4``.
      - Engine ``workload`` with 4 key blocks (``block_cycles`` within its limit)
-     - open
+     - passes (R06)
    * - DR-4
      - P in (0, 1] falls into the E4M3 subnormals. With 1,568 keys, one at ``S - m = 0`` and the
        rest at -7.5, every tail P flushes to 0 and y = 1.0 instead of 0.54.
@@ -58,7 +58,7 @@ Review of the plan
        factor cancels.
      - Engine ``rising_max``, and the reference model's accuracy test against float64 on
        broad-tail rows
-     - open
+     - passes
    * - DR-5
      - The stream runs a query block ahead. Beats of the query block after next take every
        downlink credit while the Q SRAM still holds the next block, so y of the current block
@@ -67,7 +67,7 @@ Review of the plan
      - Q, K and V beats are sent only against a credit for their own buffer, and y, weights and
        commands have a FIFO and a credit of their own.
      - Engine ``stream_ahead`` (2 query blocks of 1 key block, input a whole query block ahead)
-     - open
+     - passes
    * - DR-6
      - The fixed-latency reduction assumed lockstep that nothing kept. Tile 0 can hold its K
        quarter about 384 cycles before tile 3, so the centre takes the maximum of one valid and
@@ -75,9 +75,10 @@ Review of the plan
      - high
      - One multicast command starts each key block in all four tiles once all quarters are in,
        and no tile stalls inside a block.
-     - Engine testbench assertions in every run that the four ``rmax_out_valid`` rise in the same
-       cycle and that ``rmax_in`` returns with the fixed latency
-     - open
+     - Assertions in the engine RTL, active in every engine bench run, that the four
+       ``rmax_out_valid`` rise in the same cycle and that ``rmax_in`` returns three cycles later
+       at every tile port, and the tile bench's check of the return
+     - passes (R05)
    * - DR-7
      - A port accepted a transfer in the cycle in which its reset was asserted. With ``rst_n``
        falling 0.1 ns after an edge, ``in_ready`` stays 1 to the next edge and a beat is taken
@@ -88,7 +89,7 @@ Review of the plan
        port register.
      - Engine ``core_reset`` and ``apb_reset`` (no beat or write lost, an access in the first
        cycle after each reset), tile ``reset``
-     - open
+     - passes
    * - DR-8
      - Status was stale after a reset of one domain. A core reset in a job leaves STATUS busy for
        ever. An APB reset in a job shows idle while the core runs, and a later START takes the old
@@ -97,7 +98,7 @@ Review of the plan
      - Continuous status snapshots, SNAP_VALID after ``presetn``, and ABORTED for a job cut short
        by ``rst_n``.
      - Engine ``core_reset`` and ``apb_reset``, reading STATUS before and after each reset
-     - open
+     - passes
    * - DR-9
      - Two stacked 84 um SRAMs do not fit the tile side. 18,130 um2 at 63% gives a side of
        169.6 um against a stack of 168 um plus 10 um of halos.
@@ -106,7 +107,7 @@ Review of the plan
        the accumulator and Q SRAMs along the north edge. The specification derives the smallest
        cell area that fits.
      - Placed floorplan run of the tile, and the project's floorplan check
-     - open
+     - passes (R03), with the north row upright and its pins east
    * - DR-10
      - The engine's IR share was out of reach with single feed points. One point per bump at
        50 um on M9 gave 2.7% at 1.6 W/mm2, and a tile reaches 1.4 to 1.6 W/mm2.
@@ -122,7 +123,7 @@ Review of the plan
      - The tile has its own self-checking testbench driven from the reference model, with a
        workload run for power.
      - Tile testbench, gate-level and power runs in the tile's sign-off run
-     - open
+     - bench passes; gate-level and power runs open until the sign-off run
    * - DR-12
      - SLVT flip-flops used up the reserve for the kit update. A 400 um multicast stage closed at
        +25 ps loses 12.8 ps at launch and 3.5 ps at capture when SLVT flip-flops are banned, and
@@ -164,7 +165,7 @@ protocols and the resets.
        counts of 1, 4, 2 and 2. Two buffers of one kind freed together return their credits in
        two cycles.
      - Tile ``credits``
-     - open
+     - passes
    * - Asynchronous reset assertion on ready outputs
      - If ``in_ready`` were cleared directly by the asynchronously asserted reset, it could fall
        just before a clock edge. The shared buffer would then sample a changing ready, and the
@@ -175,7 +176,7 @@ protocols and the resets.
        the same cycle in which the logic enters reset.
      - The reset structure, and a timing check that ``in_ready`` and ``apb_ready`` are register
        outputs timed from clock edges
-     - open
+     - structure in place; timed check open until the sign-off run
    * - Registered up_ready
      - Every tile port is registered, so the tile sees ``up_ready`` a cycle late. Read as a
        handshake, the tile sends a beat in the cycle after the engine lowered ``up_ready``, and
@@ -184,7 +185,7 @@ protocols and the resets.
      - ``up_ready`` is a permission. The tile sends in cycle n only if ``up_ready`` was 1 at its
        port in cycle n-1, and the engine takes every beat that it sends.
      - Tile ``uplink_stall``
-     - open
+     - passes
    * - Core reset soon after START
      - The core starts a job and raises its acknowledge, and a core reset clears the acknowledge
        before the APB side has seen it. The request is still high after the reset, so the core
@@ -193,7 +194,7 @@ protocols and the resets.
      - After a core reset, a request that is already high is acknowledged without starting a
        job, and the job is reported ABORTED.
      - Engine ``start_reset``
-     - open
+     - passes
    * - STATUS read while the core is held in reset
      - In the plan a STATUS read waits for the first snapshot after ``presetn``. With ``rst_n``
        held low no snapshot can land, so the read and the APB bus hang.
@@ -201,4 +202,4 @@ protocols and the resets.
      - STATUS reads never wait. SNAP_VALID shows whether a snapshot has landed, the core's
        fields read 0 until then, and START is refused while it is 0.
      - Engine ``status_in_reset``
-     - open
+     - passes

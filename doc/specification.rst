@@ -305,7 +305,10 @@ pin. Each port register therefore sits within about 20 um of its pin.
 Floorplan
 ---------
 
-The figures below are estimates, fixed at RTL freeze from the placed cell area.
+The figures below are estimates, fixed at RTL freeze from the placed cell area. The trial
+netlist at two columns has 17,888 um2 of placed tile cells, so its tile is 209.25 um square at
+61% and its engine 887.22 by 443.61 um (run R03). The arrangement below is unchanged at that
+size.
 
 **Tile.** The outline is square with a utilization of 63% (standard cells, taps and macros over
 the core area). About 10,500 um2 of cells after scan, clock tree and repair, together with

@@ -19,6 +19,11 @@ foreach block $::env(BLOCKS) {
 read_def $build/$stage.def
 
 # Draw it without the grid, which would hide the cells
-save_image -width 1600 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build/$level.png
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "$build/$level.png"}]
+# Standard cells vanish below a pixel, so a wide level is drawn with its placement density.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(DENSITY_MAP)]} {
+  lappend options -display_option {{Heat Maps/Placement Density} true}
+}
+save_image -width $width {*}$options $image
