@@ -26,7 +26,7 @@ ENGINE_ENV := LEVEL=nlb_engine BUILD_DIR=$(ENGINE_DIR) MACROS="$(ENGINE_MACROS)"
 .DELETE_ON_ERROR:
 
 .PHONY: synth-tile synth-engine place-tile place-engine early-tile early-engine \
-  images record-images pin-order check-floorplan test-check-floorplan check-slack test-model function-tile \
+  images record-images pin-order check-floorplan test-check-floorplan check-slack check-ready-reset test-check-ready-reset test-model function-tile \
   function-engine four-state-tile four-state-engine ci FORCE
 
 synth-tile: $(TILE_DIR)/synth.v
@@ -126,6 +126,24 @@ record-images: $(TILE_DIR)/place_detail.odb $(ENGINE_DIR)/place_detail.odb
 	$(ENGINE_ENV) IMAGE=runs/images/nlb_engine_placed.png DENSITY_MAP=1 QT_QPA_PLATFORM=offscreen \
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/image.tcl > $(ENGINE_DIR)/image.log 2>&1
 
+# Ready outputs leave registers of their own domain, with no path from a raw reset
+check-ready-reset: $(ENGINE_DIR)/place_detail.odb
+	$(ENGINE_ENV) DEF=$(ENGINE_DIR)/place_detail.def $(call layout_script,flow/check_ready_reset.tcl)
+
+# Show that the check fails on an engine whose domain resets skip the retiming flip-flop
+BAD_READY_DIR := $(BUILD)/bad_ready
+test-check-ready-reset: $(TILE_LIB)
+	rm -rf $(BAD_READY_DIR) && mkdir -p $(BAD_READY_DIR)/rtl
+	cp rtl/*.sv $(BAD_READY_DIR)/rtl/
+	sed -i 's/^    rst_n_sync <= release_level;/    rst_n_sync <= 1'"'"'b1;/; s/^  always_ff @(posedge clk) begin$$/  always_comb begin/' $(BAD_READY_DIR)/rtl/nlb_reset_sync.sv
+	sed -i 's/^    rst_n_sync <= 1'"'"'b1;/    rst_n_sync = release_level;/' $(BAD_READY_DIR)/rtl/nlb_reset_sync.sv
+	grep -q 'rst_n_sync = release_level' $(BAD_READY_DIR)/rtl/nlb_reset_sync.sv
+	$(call synthesize,nlb_engine,$(BAD_READY_DIR),$(subst rtl/,$(BAD_READY_DIR)/rtl/,$(ENGINE_RTL)),constraints/nlb_engine.sdc,$(ENGINE_MACROS),nlb_tile,$(TILE_LIB))
+	! $(ENGINE_ENV) NETLIST=$(BAD_READY_DIR)/synth.v $(call layout_script,flow/check_ready_reset.tcl) \
+	  > $(BAD_READY_DIR)/check.log 2>&1
+	grep 'FAIL: a timing path runs from rst_n to in_ready' $(BAD_READY_DIR)/check.log
+	@echo "check-ready-reset: the asynchronous ready is refused"
+
 # Placed setup slack at SS against the pending list
 check-slack: $(TILE_DIR)/place_detail.odb $(ENGINE_DIR)/place_detail.odb
 	python3 flow/check_placed_slack.py nlb_tile $(TILE_DIR)/place_detail_timing.rpt signoff/pending
@@ -174,5 +192,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
 	$(MAKE) check-slack
+	$(MAKE) check-ready-reset
+	$(MAKE) test-check-ready-reset
 
 FORCE:
