@@ -63,20 +63,23 @@ module nlb_div_e8 #(
     assign dividend = {1'b1, value[22:0]};
     assign below = (dividend < divisor_in);
 
-    // stage 1: binade of the quotient, scale the dividend into [divisor, 2 divisor)
+    // stage 1: scale the dividend into [divisor, 2 divisor)
+    // The binade's borrow is taken in stage 2, so the significand compare feeds only the shift.
     logic              s1_sign;
     logic              s1_zero;
     logic signed [9:0] s1_exponent;
+    logic              s1_below;
     logic [24:0]       s1_dividend;
 
     always_ff @(posedge clk) begin
       s1_sign <= value[31];
       s1_zero <= (value[30:23] == 8'd0);
-      s1_exponent <= $signed({2'd0, value[30:23]}) - $signed({2'd0, denominator[30:23]}) - $signed({9'd0, below});
+      s1_exponent <= $signed({2'd0, value[30:23]}) - $signed({2'd0, denominator[30:23]});
+      s1_below <= below;
       s1_dividend <= below ? {dividend, 1'b0} : {1'b0, dividend};
     end
 
-    // stage 2: the leading quotient bit is always 1
+    // stage 2: binade of the quotient, the leading quotient bit is always 1
     logic              s2_sign;
     logic              s2_zero;
     logic signed [9:0] s2_exponent;
@@ -85,7 +88,7 @@ module nlb_div_e8 #(
     always_ff @(posedge clk) begin
       s2_sign <= s1_sign;
       s2_zero <= s1_zero;
-      s2_exponent <= s1_exponent;
+      s2_exponent <= s1_exponent - $signed({9'd0, s1_below});
       s2_remainder <= 24'(s1_dividend - {1'b0, divisor[0]});
     end
 

@@ -188,6 +188,28 @@ module nlb_egress (
   assign b_word = b_buffer ? res_rdata[255:128] : res_rdata[127:0];
   assign b_residual = b_attend ? b_word[32*b_offset +: 32] : 32'd0;
 
+  // stage C: register the selected residual bytes
+  // The residual SRAMs stand apart from the rounding lanes, so the read data crosses that
+  // distance alone in a cycle of its own.
+  logic         c_valid;
+  logic         c_last;
+  logic [127:0] c_data;
+  logic [31:0]  c_residual;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_last <= b_last;
+    c_data <= b_data;
+    c_residual <= b_residual;
+  end
+
   // round zp + x, or a projection alone
   logic        rounded_valid;
   logic        rounded_last;
@@ -199,10 +221,10 @@ module nlb_egress (
   ) u_round (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(b_valid),
-    .in_tag(b_last),
-    .value(b_data),
-    .residual(b_residual),
+    .in_valid(c_valid),
+    .in_tag(c_last),
+    .value(c_data),
+    .residual(c_residual),
     .out_valid(rounded_valid),
     .out_tag(rounded_last),
     .result(rounded)
@@ -215,7 +237,7 @@ module nlb_egress (
   logic         out_valid_q;
   logic         transfer;
 
-  assign move = assembly_full & ~out_valid;
+  assign move = assembly_full & ~out_valid_q;
 
   always_ff @(posedge clk) begin
     if (rounded_valid) begin
@@ -234,28 +256,34 @@ module nlb_egress (
   end
 
   // A beat reserves one of two places, the assembly or the port register, at its first pop and
-  // frees it when it leaves the port. The next beat's data then never reaches a full assembly
-  // that cannot move.
+  // frees it one cycle after it leaves the port. The next beat's data then never reaches a full
+  // assembly that cannot move. The registered transfer keeps out_ready off the counter.
+  logic transfer_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) begin
       slots <= 2'd2;
     end else begin
-      slots <= slots - {1'b0, take & (beat_pop == 4'd0)} + {1'b0, transfer};
+      slots <= slots - {1'b0, take & (beat_pop == 4'd0)} + {1'b0, transfer_q};
     end
   end
 
-  // The port register loads only while out_valid is low, so out_ready drives a single
-  // flip-flop and never the data enables. A beat takes at least two cycles.
-  assign out_valid = out_valid_q & rst_n;
-  assign transfer = out_valid & out_ready;
+  // The port register loads only while out_valid is low, so out_ready drives a few flip-flops
+  // and never the data enables. A beat takes at least two cycles. out_valid has a copy of the
+  // valid register that drives only the port, so it sits at the pin and not among the data
+  // enables, and it falls at the edge after the synchronized reset falls.
+  assign transfer = out_valid_q & out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
+      out_valid <= 1'b0;
     end else if (move) begin
       out_valid_q <= 1'b1;
+      out_valid <= 1'b1;
     end else if (transfer) begin
       out_valid_q <= 1'b0;
+      out_valid <= 1'b0;
     end
   end
 
@@ -267,7 +295,6 @@ module nlb_egress (
 
   // count the beats still owed by the job, one cycle behind the port
   logic [13:0] beats_left;
-  logic        transfer_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -164,23 +164,44 @@ module nlb_ingress (
   assign key_first_taken = (port_offset == (port_key_value ? 9'd511 : 9'd95)) & (beats_left != 18'd1);
   assign key_wait_next = (job_kind == JOB_ATTEND) & (accept ? key_first_taken : key_first_held) & ~key_free_next;
 
-  // input FIFO
-  logic [511:0] entries [FIFO_DEPTH];
+  // Keep the oldest beat in a head register of its own. A read pointer then selects only
+  // into that register, and the downlink, weight and residual registers load from fixed bits.
+  localparam int QUEUE_DEPTH = FIFO_DEPTH - 1;
+
+  logic [511:0] entries [QUEUE_DEPTH];
   logic [1:0]   write_index;
   logic [1:0]   read_index;
+  logic [1:0]   queued;
   logic [2:0]   count;
   logic         pop;
   logic         head_valid;
   logic [511:0] head;
+  logic         head_load;
+  logic         queue_read;
+  logic         bypass;
+  logic         queue_write;
 
+  assign head_load = ~head_valid | pop;
+  assign queue_read = head_load & (queued != 2'd0);
+  assign bypass = head_load & (queued == 2'd0) & port_valid;
+  assign queue_write = port_valid & ~bypass;
+  assign count = {1'b0, queued} + {2'd0, head_valid};
+
+  // write every port beat, the pointer moves only if the beat stays queued
   always_ff @(posedge clk) begin
-    if (port_valid) begin
-      entries[write_index] <= port_data;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (port_valid && write_index == 2'(entry)) begin
+        entries[entry] <= port_data;
+      end
     end
   end
 
-  assign head_valid = (count != 3'd0);
-  assign head = entries[read_index];
+  // refill the head from the queue, or from the port when the queue is empty
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= (queued != 2'd0) ? entries[read_index] : port_data;
+    end
+  end
 
   // Ready assumes the beat offered now is taken and that nothing leaves the FIFO, which still
   // streams one beat per cycle with four entries.
@@ -192,16 +213,20 @@ module nlb_ingress (
     if (!rst_n) begin
       write_index <= 2'd0;
       read_index <= 2'd0;
-      count <= 3'd0;
+      queued <= 2'd0;
+      head_valid <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      if (port_valid) begin
-        write_index <= write_index + 2'd1;
+      if (queue_write) begin
+        write_index <= (write_index == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : write_index + 2'd1;
       end
-      if (pop) begin
-        read_index <= read_index + 2'd1;
+      if (queue_read) begin
+        read_index <= (read_index == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : read_index + 2'd1;
       end
-      count <= count + {2'd0, port_valid} - {2'd0, pop};
+      queued <= queued + {1'b0, queue_write} - {1'b0, queue_read};
+      if (head_load) begin
+        head_valid <= (queued != 2'd0) | port_valid;
+      end
       ready_q <= accepting_next & ~job_start & (demand <= 4'(FIFO_DEPTH)) & ~key_wait_next;
     end
   end

@@ -28,6 +28,23 @@ module nlb_reduce (
 
   import nlb_pkg::*;
 
+  // Compare bytes side by side and chain only the byte results, so the compare stays shallow
+  // after the long wires from the stages under the outer tiles.
+  function automatic logic at_least(input logic [31:0] left, input logic [31:0] right);
+    logic [3:0] above;
+    logic [3:0] same;
+    logic       at_or_above;
+    for (int part = 0; part < 4; part++) begin
+      above[part] = (left[8*part +: 8] > right[8*part +: 8]);
+      same[part] = (left[8*part +: 8] == right[8*part +: 8]);
+    end
+    at_or_above = above[0] | same[0];
+    for (int part = 1; part < 4; part++) begin
+      at_or_above = above[part] | (same[part] & at_or_above);
+    end
+    return at_or_above;
+  endfunction
+
   // compare every pair of keys, select the first largest
   logic [31:0] key [4];
   logic        ge01;
@@ -43,12 +60,12 @@ module nlb_reduce (
     assign key[tile] = rmax_key[32*tile +: 32];
   end
 
-  assign ge01 = (key[0] >= key[1]);
-  assign ge02 = (key[0] >= key[2]);
-  assign ge03 = (key[0] >= key[3]);
-  assign ge12 = (key[1] >= key[2]);
-  assign ge13 = (key[1] >= key[3]);
-  assign ge23 = (key[2] >= key[3]);
+  assign ge01 = at_least(key[0], key[1]);
+  assign ge02 = at_least(key[0], key[2]);
+  assign ge03 = at_least(key[0], key[3]);
+  assign ge12 = at_least(key[1], key[2]);
+  assign ge13 = at_least(key[1], key[3]);
+  assign ge23 = at_least(key[2], key[3]);
   assign pick[0] = ge01 & ge02 & ge03;
   assign pick[1] = ~ge01 & ge12 & ge13;
   assign pick[2] = ~ge02 & ~ge12 & ge23;
