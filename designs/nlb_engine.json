@@ -81,10 +81,12 @@
       "+test=start_reset",
       "+test=status_in_reset",
       "+test=apb_errors",
-      "+test=egress_stall"
+      "+test=egress_stall",
+      "+test=corners",
+      "+test=long_project"
     ]
   },
-  "spec": null,
+  "spec": "doc/interface.rst",
   "model": "model/nlb_model.py",
   "macros": [
     "nlb_tile",

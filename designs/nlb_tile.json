@@ -49,10 +49,13 @@
       "+test=project",
       "+test=uplink_stall",
       "+test=credits",
-      "+test=reset"
+      "+test=reset",
+      "+test=corners",
+      "+test=reset_points",
+      "+test=uplink_pattern"
     ]
   },
-  "spec": null,
+  "spec": "doc/interface.rst",
   "model": "model/nlb_model.py",
   "macros": [
     "fakeram_256x128",

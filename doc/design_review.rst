@@ -8,8 +8,9 @@ design, and the test or run that covers it. A row is open while its test or run 
 yet or has not passed.
 
 The engine testbench runs are ``workload``, ``rising_max``, ``stream_ahead``, ``core_reset``,
-``apb_reset``, ``start_reset``, ``status_in_reset``, ``apb_errors`` and ``egress_stall``. The tile
-testbench runs are ``workload``, ``project``, ``uplink_stall``, ``credits`` and ``reset``.
+``apb_reset``, ``start_reset``, ``status_in_reset``, ``apb_errors``, ``egress_stall``, ``corners``
+and ``long_project``. The tile testbench runs are ``workload``, ``project``, ``uplink_stall``,
+``credits``, ``reset``, ``corners``, ``reset_points`` and ``uplink_pattern``.
 
 
 Review of the plan

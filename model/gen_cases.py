@@ -32,9 +32,23 @@ KEY_SCALE = 1.5
 VALUE_SCALE = 1.0
 TOKEN_SCALE = 1.0
 
+LONG_PROJECT_GROUPS = 66
 RISING_KEY_BLOCKS = 7
 BROAD_TAIL_KEYS = 1568
 BROAD_TAIL_PEAK = 5
+
+# Corner rows: four dimensions for each of the rows 0 to 7, then one for each of rows 8 and 9
+TIE_ROWS = 8
+TIE_DIMENSIONS = 4
+FLUSH_ROWS = (8, 9)
+RANDOM_FIRST_ROW = 10
+RANDOM_FIRST_DIMENSION = TIE_ROWS * TIE_DIMENSIONS + len(FLUSH_ROWS)
+SATURATED_FIRST_ROW = 24
+
+# Tail of key B in the tie rows, as (dimension 2, dimension 3) with query 1.0 and 0.125: S_B - S_A
+# is -47 * 2^-9 (rounds down to xq = -24) in rows 0 to 3 and -17 * 2^-9 (rounds up to xq = -8) in
+# rows 4 to 7, and P differs on the other side of each tie.
+TIE_TAILS = ((-0.875, 1.125), (-0.5, 1.875))
 
 
 def random_e4m3(rng, shape, scale):
@@ -94,6 +108,54 @@ def rising_max_block(rng):
     return queries, residual, pairs
 
 
+def corner_block(rng):
+    """Query block of two key blocks whose rows end on numeric corners.
+
+    In rows 0 to 7, key A of tile r mod 4 holds the row maximum 1 + 2^-21, whose lowest set
+    mantissa bit is bit 2, and key B of the next tile scores exactly on a rounding tie of the
+    exponent input below it. Every other key scores -112 in these rows. A change of the maximum
+    or of S_B by one unit of 2^-21 moves P_B to the next E4M3 value and so changes y. In block 1
+    the maximum of row 8 rises by 112, which flushes the factor to zero, and that of row 9 rises
+    by 77, which gives a factor of about 2^-112. Residuals of rows 24 to 31 are +-448, so z
+    saturates with both signs.
+    """
+    queries, residual, pairs = random_query_block(rng, 2)
+    keys = np.concatenate([pair[0] for pair in pairs])
+    values = np.concatenate([pair[1] for pair in pairs])
+    queries[:, :RANDOM_FIRST_DIMENSION] = 0
+    queries[:RANDOM_FIRST_ROW, RANDOM_FIRST_DIMENSION:] = 0
+    keys[:, :RANDOM_FIRST_DIMENSION] = 0
+
+    # put every key far below in the tie rows
+    for row in range(TIE_ROWS):
+        base = TIE_DIMENSIONS * row
+        queries[row, base:base + TIE_DIMENSIONS] = [e8_float(value) for value in (2.0, 2.0 ** -9, 1.0, 0.125)]
+        keys[:, base] = e8_float(-448.0)
+
+    # place keys A and B, with B in column 0 in rows 0 to 3 and in column 1 in rows 4 to 7
+    for row in range(TIE_ROWS):
+        base = TIE_DIMENSIONS * row
+        tile = row % 4
+        key_a = 4 * (20 + 2 * row) + tile
+        key_b = 4 * (40 + 2 * (row % 4) + row // 4) + (tile + 1) % 4
+        tail = TIE_TAILS[row // 4]
+        keys[key_a, base:base + TIE_DIMENSIONS] = [e8_float(value) for value in (4.0, 2.0 ** -9, 0.0, 0.0)]
+        keys[key_b, base:base + TIE_DIMENSIONS] = [e8_float(value) for value in (4.0, 2.0 ** -9, *tail)]
+        values[key_a] = 0
+
+    # raise the maxima of rows 8 and 9 in key block 1, in tiles 1 and 2
+    flush_dimension = TIE_ROWS * TIE_DIMENSIONS
+    queries[FLUSH_ROWS[0], flush_dimension] = e8_float(2.0)
+    queries[FLUSH_ROWS[1], flush_dimension + 1] = e8_float(11.0)
+    keys[KEYS + 4 * 5 + 1, flush_dimension] = e8_float(448.0)
+    keys[KEYS + 4 * 9 + 2, flush_dimension + 1] = e8_float(56.0)
+
+    residual[SATURATED_FIRST_ROW:] = np.where(rng.integers(0, 2, size=residual[SATURATED_FIRST_ROW:].shape) == 0,
+                                              e8_float(448.0), e8_float(-448.0))
+    pairs = [(keys[KEYS * block:KEYS * (block + 1)], values[KEYS * block:KEYS * (block + 1)]) for block in range(2)]
+    return queries, residual, pairs
+
+
 # Jobs
 
 def load_job(weights):
@@ -112,6 +174,13 @@ def attend_job(blocks):
 def workload_jobs(rng):
     weights = random_weights(rng)
     return [load_job(weights), project_job(rng, 2), attend_job([random_query_block(rng, 4)])]
+
+
+def corner_jobs(rng):
+    weights = random_weights(rng)
+    tokens = np.where(rng.integers(0, 2, size=(4, CHANNELS)) == 0, e8_float(448.0), e8_float(-448.0))
+    project = (JOB_PROJECT, count_word(1), project_stream(tokens.astype(np.uint8)))
+    return [load_job(weights), project, attend_job([corner_block(rng)])]
 
 
 def rising_max_jobs(rng):
@@ -151,6 +220,8 @@ ENGINE_CASES = {
     "status_in_reset": (7, small_jobs(1)),
     "apb_errors": (8, small_jobs(1)),
     "egress_stall": (9, small_jobs(2)),
+    "corners": (14, corner_jobs),
+    "long_project": (16, project_jobs(LONG_PROJECT_GROUPS)),
 }
 
 # Tile cases take tile 0 of one engine job, given by seed, jobs and job index
@@ -160,6 +231,8 @@ TILE_CASES = {
     "uplink_stall": (11, attend_jobs(1, 2), 1),
     "credits": (12, attend_jobs(2, 3), 1),
     "reset": (13, attend_jobs(1, 1), 1),
+    "corners": (14, corner_jobs, 2),
+    "uplink_pattern": (15, attend_jobs(4, 1), 1),
 }
 
 

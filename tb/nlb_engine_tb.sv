@@ -579,6 +579,14 @@ module nlb_engine_tb;
     $display("first status snapshot at cycle %0d", cycle);
   endtask
 
+  // Read the registers that STATUS does not cover and compare them with their reset values
+  task automatic expect_reset_values(input string when);
+    apb_expect(ADDR_ID, ID_VALUE, '1, {"ID ", when});
+    apb_expect(ADDR_CTRL, 32'd0, '1, {"CTRL ", when});
+    apb_expect(ADDR_JOB, 32'd0, '1, {"JOB ", when});
+    apb_expect(ADDR_COUNT, 32'd0, '1, {"COUNT ", when});
+  endtask
+
   // Assert both resets, then release them
   task automatic reset_both();
     logic [31:0] status;
@@ -597,6 +605,8 @@ module nlb_engine_tb;
     apb_read_ok(ADDR_STATUS, status);
     apb_in_reset_run = 1'b0;
     wait_snapshot();
+    apb_expect(ADDR_STATUS, 32'd1 << SNAP_VALID, '1, "STATUS after reset");
+    expect_reset_values("after reset");
   endtask
 
   // Assert rst_n after a delay and restart the streams at a job once the core is in reset
@@ -628,6 +638,29 @@ module nlb_engine_tb;
     apb_write_ok(ADDR_STATUS, 32'd1 << ABORTED);
     apb_expect(ADDR_STATUS, 32'd1 << SNAP_VALID, 32'h1F, "STATUS after clearing ABORTED");
     $display("ABORTED seen and cleared at cycle %0d", cycle);
+  endtask
+
+  // Compare every key-block period of a long query block with the first one at steady state.
+  // The array time of a key block does not depend on data, so a period that differs by more than
+  // the 64 cycles of fill and drain in the limit means that the array waited within the block.
+  task automatic check_block_periods(input int j);
+    int key_blocks;
+    int first;
+    int period;
+    int steady;
+    key_blocks = ((job_count[j] >> 8) & 'hFF) + 1;
+    if (job_kind[j] != KIND_ATTEND || (job_count[j] & 'hFF) != 0 || key_blocks < 5) begin
+      fail("key-block periods cannot be measured");
+      return;
+    end
+    first = job_in_first[j] + Q_BEATS + RESIDUAL_BEATS;
+    steady = in_accept_cycle[first + 6 * KEY_BEATS] - in_accept_cycle[first + 4 * KEY_BEATS];
+    for (int k = 2; k < key_blocks - 1; k++) begin
+      period = in_accept_cycle[first + 2 * KEY_BEATS * (k + 1)] - in_accept_cycle[first + 2 * KEY_BEATS * k];
+      $display("key block %0d: period %0d cycles", k, period);
+      if (period > steady + 64 || period < steady - 64)
+        fail($sformatf("key-block period %0d after key block %0d, against %0d at steady state", period, k, steady));
+    end
   endtask
 
   // Run: every job of the case, with the throughput figure
@@ -780,12 +813,17 @@ module nlb_engine_tb;
     apb_write_ok(ADDR_CTRL, 32'd2);
     irq_enable = 1'b1;
     start_job(last);
+
+    // Fill every writable bit, so that the reset must clear each of them
+    apb_write_ok(ADDR_JOB, 32'd3);
+    apb_write_ok(ADDR_COUNT, 32'h0000_FFFF);
     wait (in_ptr >= job_in_first[last] + job_in[last] / 4);
 
     // STATUS read across the reset returns reset values
     apb_access_in_reset(1'b0, ADDR_STATUS, 32'd0, status, slverr);
     if (status !== 32'd0)
       fail($sformatf("STATUS reads 0x%08h in the first cycle after presetn, expected 0", status));
+    expect_reset_values("after presetn");
 
     // The core job runs on and shows as BUSY once a snapshot lands
     poll_status(SNAP_VALID, status);
@@ -867,6 +905,7 @@ module nlb_engine_tb;
         fail($sformatf("STATUS reads 0x%08h, SLVERR %b with the core in reset", rdata, slverr));
       repeat (7) @(posedge pclk);
     end
+    expect_reset_values("with the core in reset");
 
     // START is refused without a snapshot
     apb_write_ok(ADDR_CTRL, 32'd2);
@@ -1008,7 +1047,11 @@ module nlb_engine_tb;
       reset_both();
       case (test_name)
         "workload": run_workload();
-        "rising_max": run_jobs(0, job_total - 1);
+        "rising_max": begin
+          run_jobs(0, job_total - 1);
+          check_block_periods(job_total - 1);
+        end
+        "corners", "long_project": run_jobs(0, job_total - 1);
         "stream_ahead": run_jobs(0, job_total - 1);
         "egress_stall": begin
           in_gaps = 1'b1;

@@ -29,9 +29,16 @@ module nlb_tile_tb;
   localparam longint Q_SPACING = 4;
   localparam int RESET_CYCLES = 12;
 
+  // Resets in each of the 7 cycles up to the first K credit, and likewise for V
+  localparam int RESET_POINTS = 7;
+
+  // up_ready patterns, one bit per cycle, changed every 16 cycles and at every SUM window
+  localparam logic [15:0] READY_PATTERNS [8] = '{16'h5555, 16'h9249, 16'h7777, 16'h0101, 16'h3333, 16'hFEFE,
+                                                 16'h0F0F, 16'h8421};
+
   // Bench limits
   localparam int DN_DEPTH = 4096;
-  localparam int UP_DEPTH = 2048;
+  localparam int UP_DEPTH = 4096;
   localparam int RMAX_DEPTH = 512;
   localparam int ERROR_PRINTS = 40;
 
@@ -78,6 +85,7 @@ module nlb_tile_tb;
 
   // Case data
   string test_name;
+  string case_name;
   string case_dir;
   logic [259:0] dn_mem [DN_DEPTH];
   logic [131:0] up_mem [UP_DEPTH];
@@ -101,6 +109,9 @@ module nlb_tile_tb;
   bit dn_reserved = 1'b0;
   bit up_stall = 1'b0;
   int up_stall_left = 0;
+  bit up_pattern = 1'b0;
+  int up_window = 0;
+  bit up_in_window = 1'b0;
   int unsigned random_dn = 32'h2468_ACE1;
   int unsigned random_up = 32'h1357_9BDF;
 
@@ -131,6 +142,9 @@ module nlb_tile_tb;
   // Throughput marks
   longint first_block_cycle = -1;
   longint first_sum_cycle = -1;
+
+  // First credit of each kind since the last release of rst_n
+  longint first_credit_cycle [4];
 
   // Report a failed check
   function automatic void fail(input string message);
@@ -190,11 +204,13 @@ module nlb_tile_tb;
     last_q_cycle = -1000;
     first_block_cycle = -1;
     first_sum_cycle = -1;
+    up_in_window = 1'b0;
     return_valid[0] = 1'b0;
     return_valid[1] = 1'b0;
     for (int i = 0; i < 4; i++) begin
       credits[i] = credits_initial[i];
       credits_returned[i] = 0;
+      first_credit_cycle[i] = -1;
     end
   endfunction
 
@@ -234,6 +250,8 @@ module nlb_tile_tb;
         if (dn_credit[i] === 1'b1) begin
           credits[i]++;
           credits_returned[i]++;
+          if (first_credit_cycle[i] < 0)
+            first_credit_cycle[i] = sampled;
           if (credits[i] > credits_initial[i])
             fail($sformatf("credit %0d returned with no buffer of that kind outstanding", i));
         end
@@ -325,8 +343,19 @@ module nlb_tile_tb;
       end
     end
 
+    // Count SUM windows
+    if (up_ptr < up_total && up_mem[up_ptr][130:128] == UP_SUM) begin
+      if (!up_in_window)
+        up_window++;
+      up_in_window = 1'b1;
+    end
+    else
+      up_in_window = 1'b0;
+
     // Drive up_ready
-    if (!up_stall)
+    if (up_pattern)
+      up_ready <= READY_PATTERNS[(up_window * 3 + int'(cycle >> 4)) % 8][cycle % 16];
+    else if (!up_stall)
       up_ready <= 1'b1;
     else if (up_stall_left > 0) begin
       up_stall_left--;
@@ -509,6 +538,33 @@ module nlb_tile_tb;
              rmax_total);
   endtask
 
+  // Assert rst_n in a given cycle counted from the last release, and wait for the release
+  task automatic reset_at(input longint target);
+    wait (cycle >= reset_last + target - 1);
+    if (cycle != reset_last + target - 1)
+      fail($sformatf("reset point %0d passed before it was reached", target));
+    reset_request = 1'b1;
+    wait (in_reset);
+    wait (!in_reset);
+  endtask
+
+  // Reset the tile at points up to the first K and V credits, each followed by a rerun from the start
+  task automatic run_reset_points();
+    longint k_point;
+    longint v_point;
+    wait (first_credit_cycle[CREDIT_V] >= 0);
+    k_point = first_credit_cycle[CREDIT_K] - reset_last;
+    v_point = first_credit_cycle[CREDIT_V] - reset_last;
+    $display("first K credit %0d cycles and first V credit %0d cycles after the release", k_point, v_point);
+    reset_request = 1'b1;
+    wait (in_reset);
+    wait (!in_reset);
+    for (int i = 0; i < RESET_POINTS; i++)
+      reset_at(k_point - i);
+    for (int i = 0; i < RESET_POINTS; i++)
+      reset_at(v_point - i);
+  endtask
+
   // Wait for every expected beat, then check that nothing more comes
   task automatic wait_case_end();
     wait (dn_ptr >= dn_total && up_ptr >= up_total && rmax_ptr >= rmax_total);
@@ -526,7 +582,8 @@ module nlb_tile_tb;
     #0.001;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    case_dir = {"tests/cases/tile/", test_name};
+    case_name = test_name == "reset_points" ? "reset" : test_name;
+    case_dir = {"tests/cases/tile/", case_name};
     $display("run %s, clock period %0.3f ns", test_name, period_ns);
     credits_initial[CREDIT_Q] = 1;
     credits_initial[CREDIT_FIFO] = 4;
@@ -538,8 +595,10 @@ module nlb_tile_tb;
       finish_bench();
 
     case (test_name)
-      "workload", "project": ;
+      "workload", "project", "corners": ;
+      "reset_points": watchdog_cycles *= 2 * RESET_POINTS + 2;
       "uplink_stall": up_stall = 1'b1;
+      "uplink_pattern": up_pattern = 1'b1;
       "credits": begin
         dn_gaps = 1'b1;
         dn_reserved = 1'b1;
@@ -560,6 +619,8 @@ module nlb_tile_tb;
       wait (in_reset);
       wait (!in_reset);
     end
+    if (test_name == "reset_points")
+      run_reset_points();
 
     wait_case_end();
     if (test_name == "workload") begin
