@@ -50,14 +50,31 @@ module fp32_add (
   logic [53:0] shifted;
   logic        sticky;
   logic [26:0] aligned;
-  logic [27:0] total;
 
   assign shifted = {s1_small, 30'd0} >> s1_shift;
   assign sticky = |shifted[26:0];
   assign aligned = {shifted[53:28], shifted[27] | sticky};
 
+  // register the aligned operands
+  // The shift and the add each fill most of a cycle at SS, so they take a stage each.
+  logic        s1b_sign;
+  logic [7:0]  s1b_exp;
+  logic [23:0] s1b_big;
+  logic [26:0] s1b_aligned;
+  logic        s1b_subtract;
+
+  always_ff @(posedge clk) begin
+    s1b_sign <= s1_sign;
+    s1b_exp <= s1_exp;
+    s1b_big <= s1_big;
+    s1b_aligned <= aligned;
+    s1b_subtract <= s1_subtract;
+  end
+
   // add or subtract magnitudes
-  assign total = s1_subtract ? ({1'b0, s1_big, 3'd0} - {1'b0, aligned}) : ({1'b0, s1_big, 3'd0} + {1'b0, aligned});
+  logic [27:0] total;
+
+  assign total = s1b_subtract ? ({1'b0, s1b_big, 3'd0} - {1'b0, s1b_aligned}) : ({1'b0, s1b_big, 3'd0} + {1'b0, s1b_aligned});
 
   // register the magnitude sum
   logic        s2_sign;
@@ -65,8 +82,8 @@ module fp32_add (
   logic [27:0] s2_total;
 
   always_ff @(posedge clk) begin
-    s2_sign <= s1_sign;
-    s2_exp <= s1_exp;
+    s2_sign <= s1b_sign;
+    s2_exp <= s1b_exp;
     s2_total <= total;
   end
 

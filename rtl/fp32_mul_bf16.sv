@@ -16,6 +16,23 @@ module fp32_mul_bf16 (
   assign a_mant = {1'b1, a[22:0]};
   assign b_mant = {1'b1, b[6:0]};
 
+  // register the two halves of the significand product
+  // A 24 by 8 bit product and its sum do not fit one stage at SS, so the partial products of the
+  // low and high nibbles of b are registered first.
+  logic        s0_zero;
+  logic        s0_sign;
+  logic [8:0]  s0_exp_sum;
+  logic [27:0] s0_low;
+  logic [27:0] s0_high;
+
+  always_ff @(posedge clk) begin
+    s0_zero <= zero;
+    s0_sign <= a[31] ^ b[15];
+    s0_exp_sum <= {1'b0, a[30:23]} + {1'b0, b[14:7]};
+    s0_low <= a_mant * b_mant[3:0];
+    s0_high <= a_mant * b_mant[7:4];
+  end
+
   // register the significand product
   logic        s1_zero;
   logic        s1_sign;
@@ -23,10 +40,10 @@ module fp32_mul_bf16 (
   logic [31:0] s1_mant;
 
   always_ff @(posedge clk) begin
-    s1_zero <= zero;
-    s1_sign <= a[31] ^ b[15];
-    s1_exp_sum <= {1'b0, a[30:23]} + {1'b0, b[14:7]};
-    s1_mant <= a_mant * b_mant;
+    s1_zero <= s0_zero;
+    s1_sign <= s0_sign;
+    s1_exp_sum <= s0_exp_sum;
+    s1_mant <= {4'd0, s0_low} + {s0_high, 4'd0};
   end
 
   // normalize by at most one place

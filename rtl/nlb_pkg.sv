@@ -44,8 +44,8 @@ package nlb_pkg;
   localparam logic [31:0] ID_VALUE = 32'h4E4C_4201;
 
   // floating-point unit latencies
-  localparam int FP32_ADD_LATENCY = 3;
-  localparam int FP32_MUL_LATENCY = 2;
+  localparam int FP32_ADD_LATENCY = 4;
+  localparam int FP32_MUL_LATENCY = 3;
 
   // row-max path, tile port to tile port
   localparam int RMAX_LATENCY = 4;

@@ -104,10 +104,37 @@ module tile_exp #(
     s2_quotient <= quotient;
   end
 
-  // scale by log2(e) in units of 2^-12
+  // scale by log2(e) in units of 2^-12, in two parts
+  // The constant product is too deep for one stage at SS, so q * 92 and q * 21 are registered
+  // first and summed as q * 5909 = (q * 92) * 64 + q * 21 in the next stage.
+  logic signed [28:0] part_high;
+  logic signed [28:0] part_low;
+
+  assign part_high = $signed(s2_quotient) * 29'sd92;
+  assign part_low = $signed(s2_quotient) * 29'sd21;
+
+  logic                 s2b_valid;
+  logic [TAG_WIDTH-1:0] s2b_tag;
+  logic signed [28:0]   s2b_high;
+  logic signed [28:0]   s2b_low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2b_valid <= 1'b0;
+    end else begin
+      s2b_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2b_tag <= s2_tag;
+    s2b_high <= part_high;
+    s2b_low <= part_low;
+  end
+
   logic signed [28:0] scaled;
 
-  assign scaled = $signed(s2_quotient) * 29'sd5909;
+  assign scaled = (s2b_high <<< 6) + s2b_low;
 
   // register power and fraction
   logic                 s3_valid;
@@ -119,12 +146,12 @@ module tile_exp #(
     if (!rst_n) begin
       s3_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
+      s3_valid <= s2b_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s3_tag <= s2_tag;
+    s3_tag <= s2b_tag;
     s3_power <= scaled[28:20];
     s3_fraction <= scaled[19:13];
   end

@@ -87,6 +87,7 @@ module tile_softmax #(
   logic [SLOT_BITS-1:0] read_slot;
   logic [2:0]           read_position;
   logic [31:0]          column_read [COLUMNS];
+  logic [DEPTH-1:0]     read_onehot;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic [31:0] score_buffer [DEPTH];
@@ -97,7 +98,13 @@ module tile_softmax #(
       end
     end
 
-    assign column_read[c] = score_buffer[read_slot];
+    // read through a one-hot slot select, so no encoded pointer fans out to every entry
+    always_comb begin
+      column_read[c] = '0;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        column_read[c] = column_read[c] | (score_buffer[slot] & {32{read_onehot[slot]}});
+      end
+    end
   end
 
   // track the group of the incoming scores
@@ -328,11 +335,13 @@ module tile_softmax #(
     if (!rst_n) begin
       exp_active <= 1'b0;
       read_slot <= '0;
+      read_onehot <= DEPTH'(1);
       read_position <= 3'd0;
       read_key_base <= 7'd0;
     end else if (exp_start) begin
       exp_active <= 1'b1;
       read_slot <= '0;
+      read_onehot <= DEPTH'(1);
       read_position <= 3'd0;
       read_key_base <= 7'd0;
     end else if (exp_active) begin
@@ -340,6 +349,7 @@ module tile_softmax #(
       if (read_position == 3'(COLUMNS - 1)) begin
         read_position <= 3'd0;
         read_slot <= read_slot + 1'b1;
+        read_onehot <= {read_onehot[DEPTH-2:0], read_onehot[DEPTH-1]};
         if (read_slot[1:0] == 2'd3) begin
           read_key_base <= read_key_base + 7'(COLUMNS);
         end
