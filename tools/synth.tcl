@@ -39,6 +39,11 @@ set_dont_use {
   SDF*_ASAP7_75t_L
 }
 
+# Build adders from plain gates
+# The kit's full and half adder cells are weak, and adders mapped onto them ripple through one
+# carry cell a bit: placed, a 28-bit sum took 1 ns, which the synthesis estimate did not show.
+set_dont_use {FAx1_ASAP7_75t_* HAxp5_ASAP7_75t_*}
+
 # Read the layout views for the wire estimate
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -66,6 +71,15 @@ foreach box $::env(SYNTH_BLACKBOX) {
 }
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Aim inside the core period
+# The wire estimate of synthesis misses up to 200 ps of placed delay on the tile's arithmetic,
+# where it otherwise maps ripple adders with no slack to spare, so the tile's synthesis aims
+# SYNTH_MARGIN_PS short of the period on top of the 30 ps of uncertainty.
+set margin $::env(SYNTH_MARGIN_PS)
+if {$margin > 0} {
+  set_clock_uncertainty -setup [expr {30 + $margin}] [get_clocks core_clk]
+}
 
 # Gate the clocks of register words
 # Most registers are words of 32 bits or more that load under one enable (score, P and

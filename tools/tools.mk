@@ -5,9 +5,10 @@ SYNTH_THREADS ?= 8
 LAYOUT_THREADS ?= 8
 
 # Synthesize one level with gatesyn
-# $(call synthesize,TOP,OUT,RTL,SDC,MACROS,BLACK_BOXES,BLOCK_LIBS)
+# $(call synthesize,TOP,OUT,RTL,SDC,MACROS,BLACK_BOXES,BLOCK_LIBS,MARGIN_PS)
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
-  SYNTH_MACROS="$(5)" SYNTH_BLACKBOX="$(6)" SYNTH_BLOCK_LIBS="$(7)" SYNTH_THREADS=$(SYNTH_THREADS) \
+  SYNTH_MACROS="$(5)" SYNTH_BLACKBOX="$(6)" SYNTH_BLOCK_LIBS="$(7)" SYNTH_MARGIN_PS=$(or $(8),0) \
+  SYNTH_THREADS=$(SYNTH_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 \
   || { tail -20 $(2)/synth.log; exit 1; }
 
