@@ -35,15 +35,19 @@ place-tile: $(TILE_DIR)/place_detail.odb $(TILE_VIEWS)
 place-engine: $(ENGINE_DIR)/place_detail.odb
 images: $(TILE_DIR)/nlb_tile.png $(ENGINE_DIR)/nlb_engine.png
 
+# Synthesis of the tile aims this far inside the period, for the wire delay that its estimate
+# misses on arithmetic paths
+TILE_SYNTH_MARGIN := 100
+
 # Each stage has a stamp of its inputs' content, which changes only when they do, so a stage
 # reruns when what it reads has changed and never for a date alone.
 STAMP = @python3 flow/stamp.py $@
 
 # Synthesis
 $(TILE_DIR)/synth.stamp: FORCE
-	$(STAMP) $(TILE_RTL) constraints/nlb_tile.sdc tools/synth.tcl
+	$(STAMP) $(TILE_RTL) constraints/nlb_tile.sdc tools/synth.tcl TILE_SYNTH_MARGIN=$(TILE_SYNTH_MARGIN)
 $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.stamp
-	$(call synthesize,nlb_tile,$(TILE_DIR),$(TILE_RTL),constraints/nlb_tile.sdc,$(TILE_MACROS),,)
+	$(call synthesize,nlb_tile,$(TILE_DIR),$(TILE_RTL),constraints/nlb_tile.sdc,$(TILE_MACROS),,,$(TILE_SYNTH_MARGIN))
 
 # The engine takes the placed tile's timing view for its four tiles.
 $(ENGINE_DIR)/synth.stamp: $(TILE_LIB) FORCE

@@ -70,13 +70,15 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # Scan chains
 # Chain 7 holds the register file and shifts on apb_clk, every other chain on core_clk.
-# Functional mode gives the chain ends 30% of their clock's period, shift gives them 2 ns.
+# Shift gives the chain ends 2 ns outside. In functional mode the chain ends carry data that
+# nothing outside samples at the core rate, so they keep the whole period for the wire to the
+# north edge.
 if {$mode eq "shift"} {
   set core_scan_budget 2000
   set apb_scan_budget 2000
 } else {
-  set core_scan_budget [expr {0.30 * $core_period}]
-  set apb_scan_budget 3000
+  set core_scan_budget 0
+  set apb_scan_budget 0
 }
 set core_scan_inputs {}
 set core_scan_outputs {}
@@ -112,6 +114,8 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Bound the static test controls
 # scan_en and test_mode reach flip-flops of both clock domains and only change while the clocks
-# are stopped between functional and test runs, so they carry no clock and no hold check.
-set_max_delay -ignore_clock_latency 952 -from [get_ports {scan_en test_mode}]
+# are stopped between functional and test runs, so they carry no clock and no hold check. The
+# tester holds them at least one shift period (10 ns) before the next clock edge, which bounds
+# their spread over the die.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {scan_en test_mode}]
 set_false_path -hold -from [get_ports {scan_en test_mode}]

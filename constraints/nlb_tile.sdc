@@ -52,12 +52,26 @@ set core_edge [at_mean_arrival core_clk]
 # to the engine, whose register stage under the tile drives or captures the pin and may
 # spend the rest on the wire across the band.
 set engine_share [expr {0.70 * $core_period}]
-set registered_inputs [get_ports {rst_n dn_valid dn_kind[*] dn_data[*] up_ready rmax_in_valid rmax_in[*] scan_in[*]}]
-set registered_outputs [get_ports {dn_credit[*] up_valid up_kind[*] up_data[*] rmax_out_valid rmax_out[*] scan_out[*]}]
+set registered_inputs [get_ports {rst_n dn_valid dn_kind[*] dn_data[*] up_ready rmax_in_valid rmax_in[*]}]
+set registered_outputs [get_ports {dn_credit[*] up_valid up_kind[*] up_data[*] rmax_out_valid rmax_out[*]}]
 set_input_delay {*}$core_edge -max $engine_share $registered_inputs
 set_input_delay {*}$core_edge -min 0 $registered_inputs
 set_output_delay {*}$core_edge -max $engine_share $registered_outputs
 set_output_delay {*}$core_edge -min 0 $registered_outputs
+
+# Budget the scan chain ends
+# They run straight to the engine's north edge. Shift gives them the engine's share of the
+# 10 ns period; in functional mode they carry data that nothing samples at the core rate, so
+# they keep the whole period for the wire to the north edge.
+if {$mode eq "shift"} {
+  set scan_share $engine_share
+} else {
+  set scan_share 0
+}
+set_input_delay {*}$core_edge -max $scan_share [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -max $scan_share [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
 # Budget the scan enable
 # scan_en fans out to every scan flip-flop and column clock gate without a register,

@@ -49,7 +49,9 @@ In shift mode you hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at
 72 chains: chains 0 to 7 at the engine level (chain 7 on ``apb_clk``) and chains ``8+16t`` to
 ``23+16t`` in tile t. ``test_mode`` also bypasses the synchronizing stages of both reset
 synchronizers, so ``rst_n`` and ``presetn`` reach their domains through one flip-flop during test.
-In functional mode hold ``scan_en`` and ``test_mode`` at 0.
+In functional mode hold ``scan_en`` and ``test_mode`` at 0. Change either only while both clocks
+are stopped, and at least 10 ns before the next clock edge, because their spread over the die is
+bounded only by that time.
 
 
 Pins

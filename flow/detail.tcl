@@ -14,6 +14,14 @@ repair_design
 
 # Legalize
 detailed_placement
+
+# Repair slew and load again on the legal placement
+# Legalization moves cells after the first repair, and at the engine the wires that must go round
+# the tiles come out longer than estimated, which left slews of 700 ps on the band's wide
+# multiplexers.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement
 global_connect
 

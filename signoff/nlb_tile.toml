@@ -41,6 +41,15 @@ input_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Scan chain ends in functional mode carry data that nothing samples at the core rate
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 0.0]
+output_pct = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 70.0]
