@@ -306,8 +306,8 @@ Floorplan
 ---------
 
 The figures below are estimates, fixed at RTL freeze from the placed cell area. The trial
-netlist at two columns has 17,888 um2 of placed tile cells, so its tile is 209.25 um square at
-61% and its engine 887.22 by 443.61 um (run R03). The arrangement below is unchanged at that
+netlist at two columns has 18,248 um2 of placed tile cells, so its tile is 210.87 um square at
+61% and its engine 893.70 by 446.85 um (run R08). The arrangement below is unchanged at that
 size.
 
 **Tile.** The outline is square with a utilization of 63% (standard cells, taps and macros over

@@ -77,11 +77,47 @@ Overflow and DRC count are empty until a level is routed. Pictures are made by
      -
      -
 
+   * - R04
+     - b741259
+     - engine, C = 2
+     - detailed placement
+     - 49,565
+     - -69.8
+     - -5,959
+     - 25.0
+     -
+     -
+     -
+   * - R08
+     - 2177984
+     - tile, C = 2
+     - detailed placement
+     - 83,150
+     - -37.6
+     - -465
+     - 29.1
+     -
+     -
+     - 18,248
+   * - R08
+     - 2177984
+     - engine, C = 2
+     - detailed placement
+     - 54,931
+     - -38.0
+     - -264
+     - 34.8
+     -
+     -
+     -
+
 Records:
 
 * ``r01_first_synthesis.rst``: first synthesis and placement of both levels at eight columns.
 * ``r02_sizing.rst``: cell counts by column count and clock gating, and the choice of two columns.
 * ``r03_placed_two_columns.rst``: both levels placed at two columns.
+* ``r04_engine_paths.rst``: the engine's placed paths from -191.8 ps to the target.
 * ``r05_row_max_assertions.rst``: the row-max lockstep and latency assertions on bad inputs.
 * ``r06_throughput.rst``: the key-block period, the second P bank and the port-observable figure.
 * ``r07_mutants.rst``: the mutant checks, the RTL reader mismatch and the survivors.
+* ``r08_placed_within_target.rst``: both levels placed within the -48 ps target.
