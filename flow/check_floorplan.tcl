@@ -407,7 +407,7 @@ if {$level eq "nlb_tile"} {
 
   # Pins
   set order_file [open flow/engine_pins_south.txt]
-  set south_pins [split [string trim [read $order_file]] "\n"]
+  set south_pins [lsearch -all -inline -not -regexp [split [string trim [read $order_file]] "\n"] {^#}]
   close $order_file
   check_edge $south_pins south 1
   set north_pins {}

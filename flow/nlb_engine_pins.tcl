@@ -43,7 +43,7 @@ proc spread {pins edge from to} {
 # Place the shared buffer's ports on the south edge in its order
 # The order comes from the committed pin-order file, ingress LSB at the west corner.
 set order_file [open flow/engine_pins_south.txt]
-set south_pins [split [string trim [read $order_file]] "\n"]
+set south_pins [lsearch -all -inline -not -regexp [split [string trim [read $order_file]] "\n"] {^#}]
 close $order_file
 spread $south_pins south [expr {$die_left + 10.0}] [expr {$die_right - 10.0}]
 
