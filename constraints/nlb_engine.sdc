@@ -71,14 +71,14 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 # Scan chains
 # Chain 7 holds the register file and shifts on apb_clk, every other chain on core_clk.
 # Shift gives the chain ends 2 ns outside. In functional mode the chain ends carry data that
-# nothing outside samples at the core rate, so they keep the whole period for the wire to the
+# nothing outside samples at the core rate, so they keep 95% of the period for the wire to the
 # north edge.
 if {$mode eq "shift"} {
   set core_scan_budget 2000
   set apb_scan_budget 2000
 } else {
-  set core_scan_budget 0
-  set apb_scan_budget 0
+  set core_scan_budget [expr {0.05 * $core_period}]
+  set apb_scan_budget 500
 }
 set core_scan_inputs {}
 set core_scan_outputs {}

@@ -62,11 +62,11 @@ set_output_delay {*}$core_edge -min 0 $registered_outputs
 # Budget the scan chain ends
 # They run straight to the engine's north edge. Shift gives them the engine's share of the
 # 10 ns period; in functional mode they carry data that nothing samples at the core rate, so
-# they keep the whole period for the wire to the north edge.
+# they keep 95% of the period for the wire to the north edge.
 if {$mode eq "shift"} {
   set scan_share $engine_share
 } else {
-  set scan_share 0
+  set scan_share [expr {0.05 * $core_period}]
 }
 set_input_delay {*}$core_edge -max $scan_share [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]

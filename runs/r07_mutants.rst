@@ -32,4 +32,24 @@ Survivors that stay, with the reason:
   was compared in every cycle against the unmutated run in the affected runs, and no difference
   showed. They are probably equivalent under the interface rules, which is not proved.
 
-The figures of the landing commit are those of its CI run (``make ci``, function targets).
+The CI run of commit 726e00a (``make ci``, function targets) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All draw
+     - Control draw
+     - Time
+   * - tile
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90%)
+     - 435 s
+   * - engine
+     - 27 of 30 (90%)
+     - 16 of 20 (80%)
+     - 802 s
+
+Survivors of that run not named above: the reset of the tile's row-sum write pipe, bit 0 of
+one divider step's low sum in lane 2, and bit 15 of a score buffer read in tile 2 of the engine
+draw. They have no dedicated test yet.

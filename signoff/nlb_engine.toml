@@ -17,7 +17,7 @@ sdc = ["constraints/nlb_engine.sdc"]
 
 # Port budgets beyond the specification's
 # Shift keeps the functional ports' budgets in nanoseconds. In functional mode the chain ends
-# carry data that nothing samples at the core rate and keep the whole period, and every port that
+# carry data that nothing samples at the core rate and keep 95% of the period, and every port that
 # the specification gives no budget has the same driver and load as the APB.
 [[timing.port]]
 name = "in_*"
@@ -46,8 +46,8 @@ load_ff = 10.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0.0, 0.0]
-output_pct = [0.0, 0.0]
+input_pct = [0.0, 5.0]
+output_pct = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

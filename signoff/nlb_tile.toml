@@ -45,8 +45,8 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0.0, 0.0]
-output_pct = [0.0, 0.0]
+input_pct = [0.0, 5.0]
+output_pct = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
