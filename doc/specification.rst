@@ -307,7 +307,7 @@ Floorplan
 
 The figures below are estimates, fixed at RTL freeze from the placed cell area. The trial
 netlist at two columns has 18,248 um2 of placed tile cells, so its tile is 210.87 um square at
-61% and its engine 893.70 by 446.85 um (run R08). The arrangement below is unchanged at that
+61% and its engine 893.70 by 446.85 um (run R09). The arrangement below is unchanged at that
 size.
 
 **Tile.** The outline is square with a utilization of 63% (standard cells, taps and macros over

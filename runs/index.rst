@@ -110,6 +110,28 @@ Overflow and DRC count are empty until a level is routed. Pictures are made by
      -
      -
      -
+   * - R09
+     - fa84da8
+     - tile, C = 2
+     - detailed placement
+     - 83,150
+     - -32.4
+     - -350
+     - 29.1
+     -
+     -
+     - 18,248
+   * - R09
+     - fa84da8
+     - engine, C = 2
+     - detailed placement
+     - 55,064
+     - -25.2
+     - -142
+     - 30.3
+     -
+     -
+     -
 
 Records:
 
@@ -121,3 +143,4 @@ Records:
 * ``r06_throughput.rst``: the key-block period, the second P bank and the port-observable figure.
 * ``r07_mutants.rst``: the mutant checks, the RTL reader mismatch and the survivors.
 * ``r08_placed_within_target.rst``: both levels placed within the -48 ps target.
+* ``r09_ci_run.rst``: the CI run of the landing commit from a clean checkout.
