@@ -16,24 +16,37 @@ TILE_LIB := $(TILE_DIR)/nlb_tile_ss.lib
 TILE_VIEWS := $(TILE_LEF) $(TILE_LIB) $(TILE_DIR)/nlb_tile_tt.lib $(TILE_DIR)/nlb_tile_ff.lib
 
 # Layout settings of each level
-# Signals route from M2 up, since M1 holds the cells' own pins and rails.
+# Signals route from M2 up, since M1 holds the cells' own pins and rails. Setup and hold are
+# repaired at SS and FF together from the clock tree on; margins are in ps.
+LAYOUT_CORNERS := SS FF
+STAGE_ENV := CORNERS="$(LAYOUT_CORNERS)" CTS_MAX_SKEW=30 CTS_MAX_SLEW=50 SETUP_MARGIN=10 HOLD_MARGIN=10 \
+  GROUTE_ADJUSTMENT=0.25 ROUTED_SETUP_MARGIN=5 ROUTED_HOLD_MARGIN=5
 TILE_ENV := LEVEL=nlb_tile BUILD_DIR=$(TILE_DIR) MACROS="$(TILE_MACROS)" BLOCKS="" \
   SIGNAL_LAYERS=M2-M6 PLACE_DENSITY=0.65
 ENGINE_ENV := LEVEL=nlb_engine BUILD_DIR=$(ENGINE_DIR) MACROS="$(ENGINE_MACROS)" \
   BLOCKS=$(TILE_DIR)/nlb_tile SIGNAL_LAYERS=M2-M7 PLACE_DENSITY=0.65
 
+# Cell layouts for the GDS
+# The fakeram SRAMs have no layout in the kit.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 # A stage that fails leaves no output behind, so that the next run repeats it.
 .DELETE_ON_ERROR:
 
-.PHONY: synth-tile synth-engine place-tile place-engine early-tile early-engine \
-  images record-images pin-order check-floorplan test-check-floorplan check-slack check-ready-reset test-check-ready-reset test-model function-tile \
-  function-engine four-state-tile four-state-engine ci FORCE
+.PHONY: synth-tile synth-engine place-tile place-engine route-tile route-engine early-tile early-engine \
+  record-images pin-order check-floorplan test-check-floorplan check-slack check-ready-reset test-check-ready-reset test-model function-tile \
+  function-engine four-state-tile four-state-engine ci ci-function ci-layout layout-checks-tile \
+  layout-checks-engine signoff FORCE
 
 synth-tile: $(TILE_DIR)/synth.v
 synth-engine: $(ENGINE_DIR)/synth.v
-place-tile: $(TILE_DIR)/place_detail.odb $(TILE_VIEWS)
+place-tile: $(TILE_DIR)/place_detail.odb
 place-engine: $(ENGINE_DIR)/place_detail.odb
-images: $(TILE_DIR)/nlb_tile.png $(ENGINE_DIR)/nlb_engine.png
+route-tile: $(TILE_DIR)/final.gds $(TILE_VIEWS)
+route-engine: $(ENGINE_DIR)/final.gds
 
 # Synthesis of the tile aims this far inside the period, for the wire delay that its estimate
 # misses on arithmetic paths
@@ -76,17 +89,40 @@ $(2)/place_detail.stamp: $(2)/place_global.odb FORCE
 $(2)/place_detail.odb: $(2)/place_detail.stamp
 	$(3) $$(call lay_out,flow/detail.tcl,$(2)/place_detail.log)
 
-$(2)/$(1).png: $(2)/place_detail.odb flow/image.tcl
-	$(3) QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(PLATFORM_DIR) \
-	  openroad -exit flow/image.tcl > $(2)/image.log 2>&1
+$(2)/cts.stamp: $(2)/place_detail.odb FORCE
+	$$(STAMP) $(2)/place_detail.odb $(4) constraints/$(1).sdc flow/load.tcl flow/cts.tcl $(3) $(STAGE_ENV)
+$(2)/cts.odb: $(2)/cts.stamp
+	$(3) $(STAGE_ENV) $$(call lay_out,flow/cts.tcl,$(2)/cts.log)
+
+$(2)/groute.stamp: $(2)/cts.odb FORCE
+	$$(STAMP) $(2)/cts.odb $(4) constraints/$(1).sdc flow/load.tcl flow/groute.tcl $(3) $(STAGE_ENV)
+$(2)/groute.odb: $(2)/groute.stamp
+	$(3) $(STAGE_ENV) $$(call lay_out,flow/groute.tcl,$(2)/groute.log)
+
+$(2)/droute.stamp: $(2)/groute.odb FORCE
+	$$(STAMP) $(2)/groute.odb $(4) constraints/$(1).sdc flow/load.tcl flow/droute.tcl $(3) $(STAGE_ENV)
+$(2)/droute.odb: $(2)/droute.stamp
+	$(3) $(STAGE_ENV) $$(call lay_out,flow/droute.tcl,$(2)/droute.log)
+
+$(2)/final.stamp: $(2)/droute.odb FORCE
+	$$(STAMP) $(2)/droute.odb $(4) constraints/$(1).sdc flow/load.tcl flow/final.tcl $(3) $(STAGE_ENV)
+$(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/final.stamp
+	$(3) $(STAGE_ENV) $$(call lay_out,flow/final.tcl,$(2)/final.log)
+
+$(2)/final.gds: $(2)/final.def $(5) flow/gds_merge.py
+	$$(KLAYOUT_PYTHON) flow/gds_merge.py --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt --def $(2)/final.def \
+	  $$(foreach lef,$$(CELL_LEF) $$(foreach macro,$$(filter-out $(1),$(6)),$$(PLATFORM_DIR)/lef/$$(macro).lef) $(7),--lef $$(lef)) \
+	  $$(foreach gds,$$(CELL_GDS) $(5),--gds $$(gds)) --allow-empty 'fakeram.*' --top $(1) --out $$@ \
+	  > $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
+
 endef
 
-$(eval $(call layout_stages,nlb_tile,$(TILE_DIR),$(TILE_ENV),))
-$(eval $(call layout_stages,nlb_engine,$(ENGINE_DIR),$(ENGINE_ENV),$(TILE_VIEWS)))
+$(eval $(call layout_stages,nlb_tile,$(TILE_DIR),$(TILE_ENV),,,$(TILE_MACROS),))
+$(eval $(call layout_stages,nlb_engine,$(ENGINE_DIR),$(ENGINE_ENV),$(TILE_VIEWS),$(TILE_DIR)/final.gds,$(ENGINE_MACROS),$(TILE_LEF)))
 
-# Tile views for the engine
-$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/place_detail.odb FORCE
-	$(STAMP) $(TILE_DIR)/place_detail.odb constraints/nlb_tile.sdc flow/load.tcl flow/abstract.tcl
+# Tile views for the engine, from the routed tile
+$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/final.odb FORCE
+	$(STAMP) $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef constraints/nlb_tile.sdc flow/load.tcl flow/abstract.tcl
 $(TILE_VIEWS) &: $(TILE_DIR)/abstract.stamp
 	$(TILE_ENV) CORNER=SS $(call lay_out,flow/abstract.tcl,$(TILE_DIR)/abstract_ss.log)
 	$(TILE_ENV) CORNER=TT $(call lay_out,flow/abstract.tcl,$(TILE_DIR)/abstract_tt.log)
@@ -181,21 +217,40 @@ four-state-tile:
 four-state-engine:
 	$(call four_state_bench,nlb_engine)
 
-# Continuous integration: model, RTL and benches, both levels placed at full size, early
-# sign-off of each placed level, and the project's floorplan, scan and slack checks
+# Layout checks of sign-off on the routed levels
+# Constraints, exceptions, macros, supply, routing and slack, each held against signoff/pending.
+LAYOUT_CHECKS := constrained,sdc,exceptions,macros,grid,routing,slack
+layout-checks-tile: $(TILE_DIR)/final.gds
+	signoff run signoff/nlb_tile.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/nlb_tile.layout
+layout-checks-engine: $(ENGINE_DIR)/final.gds
+	signoff run signoff/nlb_engine.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/nlb_engine.layout
+
+# Whole sign-off of both levels from a clean build, the tile first, since the engine reads its views
+signoff: route-tile route-engine
+	signoff run signoff/nlb_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/nlb_engine.toml -j $(SIGNOFF_JOBS)
+
+# Continuous integration
+# The function checks and the layout run side by side, each with its own share of the cores.
 ci:
 	$(MAKE) test-model
-	$(MAKE) function-tile
-	$(MAKE) function-engine
+	$(MAKE) --output-sync=target -j 2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) function-tile FUNCTION_CHECKS=lock,design,bench,mutants,coverage SIGNOFF_JOBS=4
+	$(MAKE) function-engine FUNCTION_CHECKS=lock,design,bench,mutants,coverage SIGNOFF_JOBS=4
 	$(MAKE) four-state-tile
 	$(MAKE) four-state-engine
-	$(MAKE) place-tile
-	$(MAKE) place-engine
-	$(MAKE) early-tile EARLY_OUT=$(BUILD)/ci/early
-	$(MAKE) early-engine EARLY_OUT=$(BUILD)/ci/early
+
+ci-layout:
+	$(MAKE) route-tile
+	$(MAKE) route-engine
+	$(MAKE) early-tile EARLY_OUT=$(BUILD)/ci/early SIGNOFF_JOBS=4
+	$(MAKE) early-engine EARLY_OUT=$(BUILD)/ci/early SIGNOFF_JOBS=4
+	$(MAKE) layout-checks-tile SIGNOFF_JOBS=4
+	$(MAKE) layout-checks-engine SIGNOFF_JOBS=4
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
-	$(MAKE) check-slack
 	$(MAKE) check-ready-reset
 	$(MAKE) test-check-ready-reset
 

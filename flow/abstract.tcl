@@ -3,10 +3,11 @@
 # Read the constraints without the port drivers, which the engine supplies itself
 set ::env(NLB_TIMING_VIEW) 1
 source flow/load.tcl
-read_db $build/place_detail.odb
+read_db $build/final.odb
+set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
 
 # Write the timing view of this run's corner
 # Each corner is written by a run of its own, since a run with several corners loaded gives

@@ -17,20 +17,35 @@ foreach block $::env(BLOCKS) {
   read_lef $block.lef
 }
 
-# Read the timing views of every threshold at one corner, SS unless named
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-set lib_dir $platform/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+# Read the timing views of every threshold
+# A stage that repairs setup and hold loads SS and FF together (CORNERS); every other stage and
+# each timing view reads one corner, SS unless named.
+proc read_corner_views {corner {scene ""}} {
+  set lib_dir $::platform/lib/NLDM
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+      read_liberty {*}$option [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    }
+    read_liberty {*}$option [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
   }
-  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+  foreach macro $::env(MACROS) {
+    read_liberty {*}$option $lib_dir/$macro.lib
+  }
+  foreach block $::env(BLOCKS) {
+    read_liberty {*}$option ${block}_[string tolower $corner].lib
+  }
 }
-foreach macro $::env(MACROS) {
-  read_liberty $lib_dir/$macro.lib
-}
-foreach block $::env(BLOCKS) {
-  read_liberty ${block}_[string tolower $corner].lib
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  define_corners {*}[lmap corner $corners {string tolower $corner}]
+  foreach corner $corners {
+    read_corner_views $corner [string tolower $corner]
+  }
+  set corner [lindex $corners 0]
+} else {
+  set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+  read_corner_views $corner
 }
 
 # Keep sequential and clock cells in LVT

@@ -56,9 +56,14 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 
 # Place the tiles west to east under the north margin
-set tile_y [expr {floor(($die_height - $north_margin - $tile_side) / $row_height) * $row_height}]
+# A tile's tracks start from its own origin with the engine's offsets, so each tile stands on a
+# multiple of 0.576 um, the least common multiple of the M3 to M7 pitches, and its pins and
+# supply straps land on the engine's tracks. The SRAMs' M4 pins need a multiple of 0.048 um.
+set tile_grid 0.576
+set track_pitch 0.048
+set tile_y [expr {floor(($die_height - $north_margin - $tile_side) / $tile_grid) * $tile_grid}]
 for {set index 0} {$index < 4} {incr index} {
-  set x [snap [expr {$channel + $index * ($tile_side + $channel)}] $site_width]
+  set x [snap [expr {$channel + $index * ($tile_side + $channel)}] $tile_grid]
   place_macro -macro_name [$tile($index) getName] -location [list $x $tile_y] -orientation R0 -exact
 }
 set band_top [expr {$tile_y - $channel}]
@@ -73,7 +78,7 @@ set wt_width [expr {[$wt_master getWidth] / double($dbu)}]
 set wt_height [expr {[$wt_master getHeight] / double($dbu)}]
 set pin_channel [snap 8.0 $site_width]
 set middle_gap [snap 40.0 $site_width]
-set y [snap [expr {$band_middle - $wt_height / 2}] $row_height]
+set y [snap [expr {$band_middle - $wt_height / 2}] $track_pitch]
 set x [snap [expr {$die_width / 2 - $middle_gap / 2 - $wt_width}] $site_width]
 foreach name {u_wt1 u_wt0} {
   place_macro -macro_name [$sram($name) getName] -location [list $x $y] -orientation MY -exact
@@ -90,7 +95,7 @@ foreach name {u_wt2 u_wt3} {
 set res_master [$sram(u_res0) getMaster]
 set res_width [expr {[$res_master getWidth] / double($dbu)}]
 set res_height [expr {[$res_master getHeight] / double($dbu)}]
-set y [snap [expr {$band_middle - $res_height / 2}] $row_height]
+set y [snap [expr {$band_middle - $res_height / 2}] $track_pitch]
 set x [snap [expr {$die_width * 0.75 - $pin_channel / 2 - $res_width}] $site_width]
 foreach name {u_res1 u_res0} {
   place_macro -macro_name [$sram($name) getName] -location [list $x $y] -orientation R0 -exact

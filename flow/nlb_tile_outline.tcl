@@ -67,6 +67,12 @@ set core_bottom $margin
 set core_top [expr {$margin + $core_side}]
 set channel [snap 8.0 $site_width]
 
+# Put the SRAMs' M4 pins on the M4 tracks
+# The pins lie 0.012 um above a multiple of the 0.048 um track pitch from the macro's origin,
+# as the tracks do from the die's, so every macro stands on a multiple of the pitch.
+set track_pitch 0.048
+set sram_bottom [expr {ceil($core_bottom / $track_pitch - 1e-9) * $track_pitch}]
+
 # Place the K pair on the west edge of the south half
 # Both are mirrored so that their pins face east: K0 sends its pins across the channel,
 # K1 straight into the array.
@@ -74,14 +80,14 @@ set k_master [$sram(u_kbuf0) getMaster]
 set sram_width [expr {[$k_master getWidth] / double($dbu)}]
 set x $core_left
 foreach name {u_kbuf0 u_kbuf1} {
-  place_macro -macro_name [$sram($name) getName] -location [list $x $core_bottom] -orientation MY -exact
+  place_macro -macro_name [$sram($name) getName] -location [list $x $sram_bottom] -orientation MY -exact
   set x [snap [expr {$x + $sram_width + $channel}] $site_width]
 }
 
 # Place the V pair as its mirror on the east edge, pins facing west
 set x [expr {$core_right - $sram_width}]
 foreach name {u_vbuf0 u_vbuf1} {
-  place_macro -macro_name [$sram($name) getName] -location [list $x $core_bottom] -orientation R0 -exact
+  place_macro -macro_name [$sram($name) getName] -location [list $x $sram_bottom] -orientation R0 -exact
   set x [snap [expr {$x - $sram_width - $channel}] $site_width]
 }
 
@@ -98,7 +104,7 @@ set row_width [expr {$row_width + 2 * $channel}]
 set x [snap [expr {($core_left + $core_right - $row_width) / 2}] $site_width]
 foreach name {u_acc0 u_acc1 u_qbuf} {
   set master [$sram($name) getMaster]
-  set y [expr {$core_top - [$master getHeight] / double($dbu)}]
+  set y [expr {floor(($core_top - [$master getHeight] / double($dbu)) / $track_pitch + 1e-9) * $track_pitch}]
   place_macro -macro_name [$sram($name) getName] -location [list $x $y] -orientation MY -exact
   set x [snap [expr {$x + [$master getWidth] / double($dbu) + $channel}] $site_width]
 }
