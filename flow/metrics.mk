@@ -1,0 +1,95 @@
+# Layout metrics, flat timing and multicast slack of the finished levels
+
+METRICS_DIR ?= $(BUILD)/metrics
+PENDING ?= signoff/pending
+
+# Final views of each level, as PREFIX.def, PREFIX.odb and PREFIX.v
+TILE_FINAL ?= $(TILE_DIR)/final
+ENGINE_FINAL ?= $(ENGINE_DIR)/final
+
+# Extracted parasitics of each level
+# The kit has one set of extraction rules, so both corners read the same file.
+TILE_PARASITICS ?= $(TILE_FINAL).spef
+ENGINE_PARASITICS ?= $(ENGINE_FINAL).spef
+
+# Clocks of the flat timing and the multicast slack
+# A layout without a clock tree can be timed with ideal clocks, which leaves the port skew
+# unmeasured and failed.
+METRICS_CLOCKS ?= propagated
+
+.PHONY: check-metrics-tile check-metrics-engine flat-timing multicast-slack test-check-metrics
+
+# Run the floorplan check on a final layout, judged with the metrics
+# $(call final_floorplan,LEVEL_ENV,FINAL,LOG)
+final_floorplan = $(1) DEF=$(2).def $(call layout_script,flow/check_floorplan.tcl) > $(3) 2>&1 \
+  || echo "metrics: the floorplan check found misses, judged below"
+
+# Measure one level at one corner
+# $(call metrics_session,LEVEL_ENV,FINAL,PARASITICS,CORNER,REPORT)
+metrics_session = $(1) CORNER=$(4) LAYOUT=$(2).odb PARASITICS=$(3) REPORT=$(5) \
+  $(call layout_script,flow/check_metrics.tcl) > $(5:.rpt=.log) 2>&1 || { tail -20 $(5:.rpt=.log); exit 1; }
+
+check-metrics-tile:
+	@mkdir -p $(METRICS_DIR)
+	$(call final_floorplan,$(TILE_ENV),$(TILE_FINAL),$(METRICS_DIR)/nlb_tile_floorplan.log)
+	$(call metrics_session,$(TILE_ENV),$(TILE_FINAL),$(TILE_PARASITICS),SS,$(METRICS_DIR)/nlb_tile_ss.rpt)
+	$(call metrics_session,$(TILE_ENV),$(TILE_FINAL),$(TILE_PARASITICS),FF,$(METRICS_DIR)/nlb_tile_ff.rpt)
+	python3 flow/metrics.py check nlb_tile --floorplan $(METRICS_DIR)/nlb_tile_floorplan.log \
+	  --report $(METRICS_DIR)/nlb_tile_ss.rpt --report $(METRICS_DIR)/nlb_tile_ff.rpt --pending $(PENDING)
+
+# The engine's band stages are held to the tile's port registers, so the tile is measured too.
+check-metrics-engine:
+	@mkdir -p $(METRICS_DIR)
+	$(call metrics_session,$(TILE_ENV),$(TILE_FINAL),$(TILE_PARASITICS),SS,$(METRICS_DIR)/nlb_tile_ss.rpt)
+	$(call metrics_session,$(TILE_ENV),$(TILE_FINAL),$(TILE_PARASITICS),FF,$(METRICS_DIR)/nlb_tile_ff.rpt)
+	$(call final_floorplan,$(ENGINE_ENV),$(ENGINE_FINAL),$(METRICS_DIR)/nlb_engine_floorplan.log)
+	$(call metrics_session,$(ENGINE_ENV),$(ENGINE_FINAL),$(ENGINE_PARASITICS),SS,$(METRICS_DIR)/nlb_engine_ss.rpt)
+	$(call metrics_session,$(ENGINE_ENV),$(ENGINE_FINAL),$(ENGINE_PARASITICS),FF,$(METRICS_DIR)/nlb_engine_ff.rpt)
+	python3 flow/metrics.py check nlb_engine --floorplan $(METRICS_DIR)/nlb_engine_floorplan.log \
+	  --report $(METRICS_DIR)/nlb_engine_ss.rpt --report $(METRICS_DIR)/nlb_engine_ff.rpt \
+	  --tile-report $(METRICS_DIR)/nlb_tile_ss.rpt --tile-report $(METRICS_DIR)/nlb_tile_ff.rpt --pending $(PENDING)
+
+# Flat timing of the engine with the tiles' netlists, one session for each mode and corner
+FLAT_ENV = LEVEL=nlb_engine BUILD_DIR=$(ENGINE_DIR) MACROS="$(sort $(ENGINE_MACROS) $(TILE_MACROS))" BLOCKS="" \
+  ENGINE_NETLIST=$(ENGINE_FINAL).v TILE_NETLIST=$(TILE_FINAL).v CLOCKS=$(METRICS_CLOCKS)
+
+# $(call flat_session,MODE,CORNER,corner)
+flat_session = $(FLAT_ENV) SIGNOFF_MODE=$(1) CORNER=$(2) ENGINE_SPEF=$(ENGINE_PARASITICS) \
+  TILE_SPEF=$(TILE_PARASITICS) REPORT=$(METRICS_DIR)/flat_$(1)_$(3).rpt \
+  $(call layout_script,flow/flat_timing.tcl) > $(METRICS_DIR)/flat_$(1)_$(3).log 2>&1 \
+  || { tail -20 $(METRICS_DIR)/flat_$(1)_$(3).log; exit 1; }
+
+flat-timing:
+	@mkdir -p $(METRICS_DIR)
+	$(call flat_session,func,SS,ss)
+	$(call flat_session,func,FF,ff)
+	$(call flat_session,shift,SS,ss)
+	$(call flat_session,shift,FF,ff)
+	python3 flow/metrics.py flat --report $(METRICS_DIR)/flat_func_ss.rpt --report $(METRICS_DIR)/flat_func_ff.rpt \
+	  --report $(METRICS_DIR)/flat_shift_ss.rpt --report $(METRICS_DIR)/flat_shift_ff.rpt --pending $(PENDING)
+
+# Slack of the downlink stage under each tile, as a table for the run records
+# $(call multicast_session,CORNER,corner)
+multicast_session = $(ENGINE_ENV) CORNER=$(1) CLOCKS=$(METRICS_CLOCKS) LAYOUT=$(ENGINE_FINAL).odb \
+  PARASITICS=$(ENGINE_PARASITICS) REPORT=$(METRICS_DIR)/multicast_$(2).rpt \
+  $(call layout_script,flow/multicast_slack.tcl) > $(METRICS_DIR)/multicast_$(2).log 2>&1 \
+  || { tail -20 $(METRICS_DIR)/multicast_$(2).log; exit 1; }
+
+multicast-slack:
+	@mkdir -p $(METRICS_DIR)
+	$(call multicast_session,SS,ss)
+	$(call multicast_session,FF,ff)
+	python3 flow/metrics.py multicast --report $(METRICS_DIR)/multicast_ss.rpt --report $(METRICS_DIR)/multicast_ff.rpt \
+	  --table $(METRICS_DIR)/multicast_slack.rst --pending $(PENDING)
+
+# Show that the metrics fail on a tile whose cells are mostly SLVT
+# Every RVT cell of the final tile is swapped for its SLVT twin in a copy of the DEF.
+test-check-metrics:
+	@mkdir -p $(METRICS_DIR)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TILE_FINAL).def > $(METRICS_DIR)/slvt_heavy.def
+	$(TILE_ENV) CORNER=SS LAYOUT=$(METRICS_DIR)/slvt_heavy.def PARASITICS=placement \
+	  REPORT=$(METRICS_DIR)/slvt_heavy.rpt $(call layout_script,flow/check_metrics.tcl) \
+	  > $(METRICS_DIR)/slvt_heavy_session.log 2>&1 || { tail -20 $(METRICS_DIR)/slvt_heavy_session.log; exit 1; }
+	! python3 flow/metrics.py check nlb_tile --report $(METRICS_DIR)/slvt_heavy.rpt > $(METRICS_DIR)/slvt_heavy.log
+	grep 'FAIL nlb_tile_slvt_share  SLVT' $(METRICS_DIR)/slvt_heavy.log
+	@echo "check-metrics: the SLVT-heavy tile is refused"
