@@ -1,5 +1,5 @@
 # Engine sign-off
-include = "signoff/nlb_engine.limits.toml"
+include = ["signoff/nlb_engine.limits.toml", "signoff/nlb_engine.bumps.toml"]
 design = "designs/nlb_engine.json"
 
 [files]
