@@ -37,7 +37,7 @@ CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(P
 .DELETE_ON_ERROR:
 
 .PHONY: synth-tile synth-engine place-tile place-engine route-tile route-engine early-tile early-engine \
-  record-images pin-order check-floorplan test-check-floorplan check-slack check-ready-reset test-check-ready-reset test-model function-tile \
+  record-images bump-sources pin-order check-floorplan test-check-floorplan check-slack check-ready-reset test-check-ready-reset test-model function-tile \
   function-engine four-state-tile four-state-engine ci ci-function ci-layout layout-checks-tile \
   layout-checks-engine signoff FORCE
 
@@ -143,8 +143,9 @@ early-engine: $(ENGINE_DIR)/place_detail.odb
 	  $(if $(EARLY_OUT),--out $(EARLY_OUT)/nlb_engine)
 
 # Floorplan and scan targets
-check-floorplan: $(TILE_DIR)/place_detail.odb $(ENGINE_DIR)/place_detail.odb
+check-floorplan: $(TILE_DIR)/place_detail.odb $(ENGINE_DIR)/final.def
 	python3 flow/engine_pins.py | cmp - flow/engine_pins_south.txt
+	python3 flow/bump_sources.py $(ENGINE_DIR)/final.def | cmp - signoff/nlb_engine.bumps.toml
 	$(TILE_ENV) DEF=$(TILE_DIR)/place_detail.def $(call layout_script,flow/check_floorplan.tcl)
 	$(ENGINE_ENV) DEF=$(ENGINE_DIR)/place_detail.def $(call layout_script,flow/check_floorplan.tcl)
 
@@ -156,15 +157,19 @@ test-check-floorplan: $(TILE_DIR)/place_detail.odb
 	grep 'FAIL: pin dn_data\[0\] is on the north edge' $(TILE_DIR)/moved_pin.log
 	@echo "check-floorplan: the moved pin is refused"
 
-# Committed layout pictures of the placed levels, the tile also small for the README
-record-images: $(TILE_DIR)/place_detail.odb $(ENGINE_DIR)/place_detail.odb
+# Committed layout pictures of the routed levels, the tile also small for the README
+record-images: $(TILE_DIR)/final.def $(ENGINE_DIR)/final.def
 	@mkdir -p runs/images
-	$(TILE_ENV) IMAGE=runs/images/nlb_tile_placed.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	$(TILE_ENV) STAGE=final IMAGE=runs/images/nlb_tile_routed.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/image.tcl > $(TILE_DIR)/image.log 2>&1
-	$(TILE_ENV) IMAGE=runs/images/nlb_tile_small.png IMAGE_WIDTH=360 DENSITY_MAP=1 QT_QPA_PLATFORM=offscreen \
+	$(TILE_ENV) STAGE=final IMAGE=runs/images/nlb_tile_small.png IMAGE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/image.tcl > $(TILE_DIR)/image_small.log 2>&1
-	$(ENGINE_ENV) IMAGE=runs/images/nlb_engine_placed.png DENSITY_MAP=1 QT_QPA_PLATFORM=offscreen \
+	$(ENGINE_ENV) STAGE=final IMAGE=runs/images/nlb_engine_routed.png QT_QPA_PLATFORM=offscreen \
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/image.tcl > $(ENGINE_DIR)/image.log 2>&1
+
+# Engine supply bumps for the drop analysis, from the routed engine
+bump-sources: $(ENGINE_DIR)/final.def
+	python3 flow/bump_sources.py $(ENGINE_DIR)/final.def > signoff/nlb_engine.bumps.toml
 
 # Ready outputs leave registers of their own domain, with no path from a raw reset
 check-ready-reset: $(ENGINE_DIR)/place_detail.odb
@@ -229,6 +234,9 @@ layout-checks-engine: $(ENGINE_DIR)/final.gds
 signoff: route-tile route-engine
 	signoff run signoff/nlb_tile.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/nlb_engine.toml -j $(SIGNOFF_JOBS)
+
+# Layout metrics, flat timing and multicast slack
+include flow/metrics.mk
 
 # Continuous integration
 # The function checks and the layout run side by side, each with its own share of the cores.
