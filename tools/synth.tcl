@@ -87,10 +87,14 @@ if {$margin > 0} {
 # connects each inferred gate's test enable to scan_en.
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 32
 
-synthesize -effort medium
+# Keep the inner stages and the clock gating hints for the equivalence check
+# Neither changes the netlist. The register policy and the clock gating above already make
+# synthesis keep what the hints need.
+synthesize -effort medium -stages $out/eqcheck_hints
 
 # Write the netlist and the cell counts
 write_netlist $out/synth.v
+write_hints $out/eqcheck_hints
 report_results > $out/synth_results.rpt
 report_cell_usage -flat > $out/synth_cells.rpt
 report_checks -path_count 20 > $out/synth_timing.rpt
