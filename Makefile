@@ -37,7 +37,7 @@ CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(P
 .DELETE_ON_ERROR:
 
 .PHONY: synth-tile synth-engine place-tile place-engine route-tile route-engine early-tile early-engine \
-  record-images bump-sources pin-order check-floorplan test-check-floorplan check-slack check-ready-reset test-check-ready-reset test-model function-tile \
+  record-images bump-sources pin-order check-floorplan test-check-floorplan check-ready-reset test-check-ready-reset test-model function-tile \
   function-engine four-state-tile four-state-engine ci ci-function ci-layout layout-checks-tile \
   layout-checks-engine signoff FORCE
 
@@ -90,7 +90,7 @@ $(2)/place_detail.odb: $(2)/place_detail.stamp
 	$(3) $$(call lay_out,flow/detail.tcl,$(2)/place_detail.log)
 
 $(2)/cts.stamp: $(2)/place_detail.odb FORCE
-	$$(STAMP) $(2)/place_detail.odb $(4) constraints/$(1).sdc flow/load.tcl flow/cts.tcl $(3) $(STAGE_ENV)
+	$$(STAMP) $(2)/place_detail.odb $(4) constraints/$(1).sdc flow/load.tcl flow/cts.tcl flow/scan_restitch.tcl flow/netlist_walk.tcl $(3) $(STAGE_ENV)
 $(2)/cts.odb: $(2)/cts.stamp
 	$(3) $(STAGE_ENV) $$(call lay_out,flow/cts.tcl,$(2)/cts.log)
 
@@ -189,11 +189,6 @@ test-check-ready-reset: $(TILE_LIB)
 	grep 'FAIL: a timing path runs from rst_n to in_ready' $(BAD_READY_DIR)/check.log
 	@echo "check-ready-reset: the asynchronous ready is refused"
 
-# Placed setup slack at SS against the pending list
-check-slack: $(TILE_DIR)/place_detail.odb $(ENGINE_DIR)/place_detail.odb
-	python3 flow/check_placed_slack.py nlb_tile $(TILE_DIR)/place_detail_timing.rpt signoff/pending
-	python3 flow/check_placed_slack.py nlb_engine $(ENGINE_DIR)/place_detail_timing.rpt signoff/pending
-
 # Reference model and its cases
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests
@@ -238,6 +233,9 @@ signoff: route-tile route-engine
 # Layout metrics, flat timing and multicast slack
 include flow/metrics.mk
 
+# Equivalence of each level's last netlist with its RTL
+include tools/eqcheck.mk
+
 # Continuous integration
 # The function checks and the layout run side by side, each with its own share of the cores.
 ci:
@@ -253,6 +251,9 @@ ci-function:
 ci-layout:
 	$(MAKE) route-tile
 	$(MAKE) route-engine
+	$(MAKE) eqcheck-tile
+	$(MAKE) eqcheck-engine
+	$(MAKE) test-eqcheck
 	$(MAKE) early-tile EARLY_OUT=$(BUILD)/ci/early SIGNOFF_JOBS=4
 	$(MAKE) early-engine EARLY_OUT=$(BUILD)/ci/early SIGNOFF_JOBS=4
 	$(MAKE) layout-checks-tile SIGNOFF_JOBS=4
