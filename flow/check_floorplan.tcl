@@ -321,11 +321,15 @@ if {$level eq "nlb_tile"} {
   }
   check [expr {[[$sram(u_kbuf0) getBBox] xMin] == [$core xMin]}] "K0 lies on the west edge"
   check [expr {[[$sram(u_vbuf0) getBBox] xMax] == [$core xMax]}] "V0 lies on the east edge"
+  # An SRAM stands off its edge by less than one M4 pitch, so that its pins lie on the tracks.
+  set pitch [expr {round(0.048 * $dbu)}]
   foreach name {u_kbuf0 u_kbuf1 u_vbuf0 u_vbuf1} {
-    check [expr {[[$sram($name) getBBox] yMin] == [$core yMin]}] "$name stands on the south edge"
+    set gap [expr {[[$sram($name) getBBox] yMin] - [$core yMin]}]
+    check [expr {$gap >= 0 && $gap < $pitch}] "$name stands on the south edge"
   }
   foreach name {u_acc0 u_acc1 u_qbuf} {
-    check [expr {[[$sram($name) getBBox] yMax] == [$core yMax]}] "$name stands on the north edge"
+    set gap [expr {[$core yMax] - [[$sram($name) getBBox] yMax]}]
+    check [expr {$gap >= 0 && $gap < $pitch}] "$name stands on the north edge"
     set box [$sram($name) getBBox]
     check [expr {[$box xMin] > [[$sram(u_kbuf1) getBBox] xMax] && [$box xMax] < [[$sram(u_vbuf1) getBBox] xMin]}] "$name stacks on no K or V SRAM"
   }

@@ -16,6 +16,9 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr half
 
+# Stitch the scan chains along the tree's leaves
+source flow/scan_restitch.tcl
+
 # Time the ports against the tree
 # The port budgets count from the mean clock arrival at the registers once the tree is built.
 set ::clock_tree_built 1
