@@ -42,11 +42,23 @@ foreach name {u_wt0 u_wt1 u_wt2 u_wt3 u_res0 u_res1} {
 # Size the die around the tile row
 # Four tiles stand in one row with plain channels between them and beside the outer ones.
 # The die is twice as wide as it is high, and the tiles keep a margin under the north edge
-# for the clock and scan feeds.
+# for the clock and scan feeds. A tile's tracks start from its own origin with the engine's
+# offsets, so each tile stands on a multiple of 0.576 um, the least common multiple of the M3
+# to M7 pitches, and its pins and supply straps land on the engine's tracks. The tiles are
+# placed first, each a channel or a little more east of the last, and the die closes a channel
+# or a little more east of the last tile.
 set tile_side [expr {[[$tile(0) getMaster] getWidth] / double($dbu)}]
-set channel [snap_up 10.0 $site_width]
+set channel 10.0
 set north_margin [snap_up 12.0 $row_height]
-set die_width [snap [expr {4 * $tile_side + 5 * $channel}] [expr {2 * $row_height}]]
+set tile_grid 0.576
+set tile_x {}
+set x 0.0
+for {set index 0} {$index < 4} {incr index} {
+  set x [snap_up [expr {$x + $channel}] $tile_grid]
+  lappend tile_x $x
+  set x [expr {$x + $tile_side}]
+}
+set die_width [snap_up [expr {$x + $channel}] [expr {2 * $row_height}]]
 set die_height [expr {$die_width / 2}]
 set margin [expr {4 * $row_height}]
 puts [format "engine: die %.2f by %.2f um, tiles of %.2f um" $die_width $die_height $tile_side]
@@ -56,15 +68,11 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 
 # Place the tiles west to east under the north margin
-# A tile's tracks start from its own origin with the engine's offsets, so each tile stands on a
-# multiple of 0.576 um, the least common multiple of the M3 to M7 pitches, and its pins and
-# supply straps land on the engine's tracks. The SRAMs' M4 pins need a multiple of 0.048 um.
-set tile_grid 0.576
+# The SRAMs' M4 pins need a multiple of 0.048 um.
 set track_pitch 0.048
 set tile_y [expr {floor(($die_height - $north_margin - $tile_side) / $tile_grid) * $tile_grid}]
 for {set index 0} {$index < 4} {incr index} {
-  set x [snap [expr {$channel + $index * ($tile_side + $channel)}] $tile_grid]
-  place_macro -macro_name [$tile($index) getName] -location [list $x $tile_y] -orientation R0 -exact
+  place_macro -macro_name [$tile($index) getName] -location [list [lindex $tile_x $index] $tile_y] -orientation R0 -exact
 }
 set band_top [expr {$tile_y - $channel}]
 set band_middle [expr {($margin + $band_top) / 2}]
