@@ -30,7 +30,7 @@ ENGINE_ENV := LEVEL=nlb_engine BUILD_DIR=$(ENGINE_DIR) MACROS="$(ENGINE_MACROS)"
 # The fakeram SRAMs have no layout in the kit.
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_PYTHON ?= python3
 CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # A stage that fails leaves no output behind, so that the next run repeats it.
