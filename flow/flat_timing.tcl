@@ -65,6 +65,30 @@ with_output_to_variable text {
   report_tns -min -digits 2
 }
 record_text slack $text
+
+# Report the worst slack between registers
+# The port budgets count from the mean clock arrival over every register, the tiles' too,
+# while the engine's own sign-off counts from the engine's registers and judges its ports. So
+# the flat run is judged on paths from register to register, and its port paths are reported.
+set register_clocks [all_registers -clock_pins]
+set register_inputs [all_registers -data_pins]
+puts $report "section internal"
+foreach check {max min} {
+  set worst ""
+  foreach path [find_timing_paths -from $register_clocks -to $register_inputs -path_delay $check] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    record "internal $check none"
+  } else {
+    record [format "internal %s %.2f %s %s" $check [get_property $worst slack] \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  }
+}
+puts $report "end internal"
+
 with_output_to_variable text {
   report_checks -path_delay max -group_path_count 10 -format end
   report_checks -path_delay min -group_path_count 10 -format end

@@ -358,10 +358,24 @@ def flat(arguments):
             slack[key, groups[0]] = float(groups[1])
         if len(slack) != 4:
             raise ReportError(f"{path}: slack section incomplete")
-        verdict.judge("nlb_engine_flat_setup", slack["worst", "max"] >= 0,
-                      f"{run}: setup WNS {slack['worst', 'max']:.1f} ps, TNS {slack['tns', 'max']:.1f} ps")
-        verdict.judge("nlb_engine_flat_hold", slack["worst", "min"] >= 0,
-                      f"{run}: hold WNS {slack['worst', 'min']:.1f} ps, TNS {slack['tns', 'min']:.1f} ps")
+        verdict.figure(f"{run}: with the ports, setup WNS {slack['worst', 'max']:.1f} ps, TNS "
+                       f"{slack['tns', 'max']:.1f} ps, hold WNS {slack['worst', 'min']:.1f} ps, TNS "
+                       f"{slack['tns', 'min']:.1f} ps (port budgets from the mean over every register)")
+
+        # worst slack between registers, which the check judges
+        internal = {}
+        for key, groups in parse(section(sections, "internal", path),
+                                 [("internal", rf"internal (max|min) ({NUMBER}) (\S+) (\S+)")],
+                                 f"{path} internal"):
+            internal[groups[0]] = (float(groups[1]), groups[2], groups[3])
+        if len(internal) != 2:
+            raise ReportError(f"{path}: internal section incomplete")
+        verdict.judge("nlb_engine_flat_setup", internal["max"][0] >= 0,
+                      f"{run}: setup WNS {internal['max'][0]:.1f} ps between registers, "
+                      f"{internal['max'][1]} to {internal['max'][2]}")
+        verdict.judge("nlb_engine_flat_hold", internal["min"][0] >= 0,
+                      f"{run}: hold WNS {internal['min'][0]:.1f} ps between registers, "
+                      f"{internal['min'][1]} to {internal['min'][2]}")
         section(sections, "worst_paths", path)
         for key, groups in parse(section(sections, "annotation", path),
                                  [("drivers", r"Found ([0-9]+) (unannotated|partially unannotated) drivers\.")],
