@@ -251,6 +251,8 @@ ci-function:
 ci-layout:
 	$(MAKE) route-tile
 	$(MAKE) route-engine
+	$(MAKE) check-router
+	$(MAKE) test-check-router
 	$(MAKE) eqcheck-tile
 	$(MAKE) eqcheck-engine
 	$(MAKE) test-eqcheck
@@ -262,5 +264,9 @@ ci-layout:
 	$(MAKE) test-check-floorplan
 	$(MAKE) check-ready-reset
 	$(MAKE) test-check-ready-reset
+	$(MAKE) check-metrics-tile
+	$(MAKE) check-metrics-engine
+	$(MAKE) test-check-metrics
+	$(MAKE) flat-timing
 
 FORCE:

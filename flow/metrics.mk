@@ -17,7 +17,8 @@ ENGINE_PARASITICS ?= $(ENGINE_FINAL).spef
 # unmeasured and failed.
 METRICS_CLOCKS ?= propagated
 
-.PHONY: check-metrics-tile check-metrics-engine flat-timing multicast-slack test-check-metrics
+.PHONY: check-metrics-tile check-metrics-engine flat-timing multicast-slack test-check-metrics check-router \
+  test-check-router
 
 # Run the floorplan check on a final layout, judged with the metrics
 # $(call final_floorplan,LEVEL_ENV,FINAL,LOG)
@@ -93,3 +94,18 @@ test-check-metrics:
 	! python3 flow/metrics.py check nlb_tile --report $(METRICS_DIR)/slvt_heavy.rpt > $(METRICS_DIR)/slvt_heavy.log
 	grep 'FAIL nlb_tile_slvt_share  SLVT' $(METRICS_DIR)/slvt_heavy.log
 	@echo "check-metrics: the SLVT-heavy tile is refused"
+
+# Violations and wiring faults left by the detailed router at each level
+check-router: $(TILE_DIR)/droute.odb $(ENGINE_DIR)/droute.odb
+	python3 flow/metrics.py router --level nlb_tile $(TILE_DIR)/droute.log $(TILE_DIR)/droute_drc.rpt \
+	  --level nlb_engine $(ENGINE_DIR)/droute.log $(ENGINE_DIR)/droute_drc.rpt --pending $(PENDING)
+
+# Show that the router check fails on a report with one short
+test-check-router: $(TILE_DIR)/droute.odb
+	@mkdir -p $(METRICS_DIR)
+	printf 'violation type: Short\n\tsrcs: net_a net_b\n\tbbox = ( 1, 1 ) - ( 2, 2 ) on Layer M3\n' \
+	  > $(METRICS_DIR)/one_short.rpt
+	! python3 flow/metrics.py router --level nlb_tile $(TILE_DIR)/droute.log $(METRICS_DIR)/one_short.rpt \
+	  > $(METRICS_DIR)/one_short.log
+	grep 'FAIL nlb_tile_router_drc  1 violations' $(METRICS_DIR)/one_short.log
+	@echo "check-router: the short is refused"

@@ -480,6 +480,32 @@ def multicast(arguments):
     return verdict.finish()
 
 
+# Detailed routing
+
+def router(arguments):
+    verdict = Verdict("router", arguments.pending)
+    for level, log, report in arguments.level:
+        # count the violations that the router's last check wrote
+        if not Path(report).is_file():
+            raise ReportError(f"missing report {report}")
+        violations = 0
+        for number, line in enumerate(Path(report).read_text().splitlines(), 1):
+            if line.strip().startswith("violation type:"):
+                violations += 1
+            elif line.strip() and not re.match(r"\s+(srcs|bbox|comment|congestion information)\b", line):
+                raise ReportError(f"{report}:{number}: unparsed line {line!r}")
+
+        # read the wiring faults that the stage printed
+        if not Path(log).is_file():
+            raise ReportError(f"missing log {log}")
+        faults = re.findall(r"^droute: ([0-9]+) wiring faults$", Path(log).read_text(), re.MULTILINE)
+        if len(faults) != 1:
+            raise ReportError(f"{log}: {len(faults)} lines of wiring faults, one expected")
+        verdict.judge(f"{level}_router_drc", violations == 0 and int(faults[0]) == 0,
+                      f"{violations} violations in {report}, {faults[0]} wiring faults")
+    return verdict.finish()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -496,9 +522,13 @@ def main():
     stages.add_argument("--report", action="append", required=True, help="report of one corner")
     stages.add_argument("--table", help="file for the table")
     stages.add_argument("--pending", help="pending list, whose keys excuse a miss")
+    routing = commands.add_parser("router", help="violations left by the detailed router")
+    routing.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "LOG", "REPORT"),
+                         help="level, its routing stage's log and the router's violation report")
+    routing.add_argument("--pending", help="pending list, whose keys excuse a miss")
     arguments = parser.parse_args()
     try:
-        return {"check": check, "flat": flat, "multicast": multicast}[arguments.command](arguments)
+        return {"check": check, "flat": flat, "multicast": multicast, "router": router}[arguments.command](arguments)
     except (ReportError, KeyError, ValueError) as error:
         print(f"metrics: FAIL, the report cannot be judged: {error}")
         return 2
