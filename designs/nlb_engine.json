@@ -83,7 +83,8 @@
       "+test=apb_errors",
       "+test=egress_stall",
       "+test=corners",
-      "+test=long_project"
+      "+test=long_project",
+      "+test=y_rounding"
     ]
   },
   "spec": "doc/interface.rst",

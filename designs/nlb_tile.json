@@ -52,7 +52,9 @@
       "+test=reset",
       "+test=corners",
       "+test=reset_points",
-      "+test=uplink_pattern"
+      "+test=uplink_pattern",
+      "+test=far_maximum",
+      "+test=equal_keys"
     ]
   },
   "spec": "doc/interface.rst",

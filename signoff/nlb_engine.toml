@@ -128,3 +128,14 @@ reason = "acknowledge of the status handshake"
 scheme = "qualified"
 from = ["u_status_cdc.snapshot"]
 reason = "busy and fresh bits held under the acknowledge, captured by the APB side only after the synchronized acknowledge"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "nlb_seq"
+text = ["default: state <= DRAIN;"]
+reason = "the register file refuses START with KIND 3 and the configuration crossing copies only the kind of an accepted START, so the sequencer starts only kinds 0, 1 and 2"
+
+[[coverage.exclude]]
+module = "tile_ctrl"
+text = ["default: state <= STATE_IDLE;"]
+reason = "the sequencer sends the tiles only OP_PROJECT, OP_BLOCK and OP_OUTPUT, so no command of another opcode reaches a tile inside the engine; the tile bench sends such commands in its credits run"

@@ -33,6 +33,25 @@ module nlb_engine_tb;
   // the output projection (4 output groups of 256 array cycles) before the first z beat.
   localparam int ATTEND_OUTPUT_CYCLES = 520 + 1024;
 
+  // First W_z beat of the load weights job, and the output beats of one query block
+  localparam int WZ_FIRST_BEAT = 384;
+  localparam int QUERY_OUTPUT_BEATS = 64;
+
+  // y rounding: W_z of 0.5 (0x30) on y channel o mod 64 of each output o, and the rows that see a
+  // single key
+  localparam logic [7:0] CODE_HALF = 8'h30;
+  localparam int FAR_ROW = 5;
+  localparam int FAR_KEY = 194;
+  localparam int CARRY_ROW = 9;
+  localparam int CARRY_KEY = 77;
+
+  // out_ready held at 0 from the first z beat of every query block in egress_stall
+  localparam int QUERY_HOLD_CYCLES = 1200;
+
+  // Ingress paused before the second key block in corners, for longer than a key block takes at
+  // two columns, so that every tile finishes the first block and waits for the next command
+  localparam int KEY_PAUSE_CYCLES = 20000;
+
   // Bench limits
   localparam int IN_DEPTH = 16384;
   localparam int OUT_DEPTH = 4096;
@@ -48,6 +67,7 @@ module nlb_engine_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic test_mode = 1'b0;
 
   // APB
   logic apb_sel = 1'b0;
@@ -86,7 +106,7 @@ module nlb_engine_tb;
     .apb_slverr(apb_slverr),
     .apb_irq(apb_irq),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(72'd0),
     .scan_out(scan_out),
     .in_data(in_data),
@@ -130,6 +150,8 @@ module nlb_engine_tb;
   int in_ptr = 0;
   int in_allowed = 0;
   bit case_rewind = 1'b0;
+  int pause_index = -1;
+  int pause_left = 0;
   int rewind_job = 0;
   int in_accept_cycle [IN_DEPTH];
 
@@ -286,7 +308,11 @@ module nlb_engine_tb;
 
     // Offer the next input beat
     else if (!(in_valid && in_ready !== 1'b1)) begin
-      if (!stream_on || (in_gaps && random_in_next() % 4 == 0))
+      if (in_ptr == pause_index && pause_left > 0) begin
+        pause_left--;
+        in_valid <= 1'b0;
+      end
+      else if (!stream_on || (in_gaps && random_in_next() % 4 == 0))
         in_valid <= 1'b0;
       else begin
         in_valid <= 1'b1;
@@ -325,8 +351,10 @@ module nlb_engine_tb;
       fail("apb_ready is not 0 while the APB domain is in reset");
     if (checking && apb_low_edges >= 4 && apb_irq !== 1'b0)
       fail("apb_irq is not 0 while the APB domain is in reset");
-    if (checking && apb_high_edges >= 5 && apb_ready !== 1'b1)
+    if (checking && apb_high_edges >= (test_mode ? 3 : 5) && apb_ready !== 1'b1)
       fail("apb_ready is not 1 with the APB domain out of reset");
+    if (checking && !test_mode && apb_high_edges >= 1 && apb_high_edges <= 3 && apb_ready !== 1'b0)
+      fail("apb_ready is 1 before the third pclk edge after presetn rises");
     if (checking && apb_high_edges >= 5 && $isunknown(apb_irq))
       fail("apb_irq is unknown");
   end
@@ -503,6 +531,181 @@ module nlb_engine_tb;
       if (out_total < OUT_DEPTH && out_mem[out_total] !== '1)
         fail("out.hex is longer than jobs.hex says");
     end
+  endtask
+
+  // Value of an E4M3 code in units of 2^-9
+  function automatic longint e4m3_units(input logic [7:0] code);
+    longint magnitude;
+    magnitude = (code[6:3] == 4'd0) ? longint'(code[2:0]) : (longint'(code[2:0]) + 8) <<< (int'(code[6:3]) - 1);
+    return code[7] ? -magnitude : magnitude;
+  endfunction
+
+  // E8 of value * 2^scale: nearest even on the E4M3 grid, 448 above it, and +0 for a zero
+  function automatic logic [7:0] e8_code(input longint value, input int scale);
+    longint unsigned magnitude;
+    longint unsigned steps;
+    longint unsigned rest;
+    longint unsigned half;
+    int top;
+    int step;
+    int field;
+    if (value == 0)
+      return 8'h00;
+    magnitude = (value < 0) ? longint'(-value) : longint'(value);
+    top = 63;
+    while (magnitude[top] == 1'b0)
+      top--;
+
+    // grid step of the binade, 2^-9 below 2^-6
+    step = ((top + scale > -6) ? top + scale : -6) - 3;
+    if (scale >= step)
+      steps = magnitude << (scale - step);
+    else begin
+      steps = magnitude >> (step - scale);
+      rest = magnitude & ((64'd1 << (step - scale)) - 1);
+      half = 64'd1 << (step - scale - 1);
+      if (rest > half || (rest == half && steps[0]))
+        steps++;
+    end
+    if (steps == 0)
+      return 8'h00;
+    if (steps < 8)
+      return {value < 0, 4'd0, steps[2:0]};
+    if (steps == 16) begin
+      steps = 8;
+      step++;
+    end
+    field = step + 10;
+    if (field > 15 || (field == 15 && steps == 15))
+      return {value < 0, 7'h7E};
+    return {value < 0, 4'(field), steps[2:0]};
+  endfunction
+
+  // Value of key i in channel group t of the y rounding run
+  function automatic logic [7:0] y_pattern_value(input int t, input int i);
+    logic [7:0] random_code;
+    case (t)
+      0: return (i % 2 == 0) ? 8'h38 : 8'h39;
+      1: return (i % 2 == 0) ? 8'h39 : 8'h3A;
+      2: return (i % 2 == 0) ? 8'hB8 : 8'hB9;
+      3: return (i % 2 == 0) ? 8'h02 : 8'h03;
+      4: return 8'h00;
+      5: return (i % 2 == 0) ? 8'h38 : 8'hB8;
+      6: return 8'h7F;
+      7: return 8'hFF;
+      8: return (i % 2 == 0) ? 8'h01 : 8'h00;
+      9: return (i % 4 == 3) ? 8'h3B : 8'h38;
+      10: return (i % 4 == 3) ? 8'h39 : 8'h38;
+      11: return (i % 2 == 0) ? 8'h77 : 8'h78;
+      12: return (i % 2 == 0) ? 8'h07 : 8'h08;
+      13: return (i % 4 == 0) ? 8'h7E : 8'h7F;
+      14: begin
+        random_code = 8'(random_in_next());
+        return {random_code[7], 4'd4 + 4'(random_code[6:3] % 7), random_code[2:0]};
+      end
+      default: begin
+        random_code = 8'(random_in_next());
+        return {random_code[7], 2'd0, random_code[4:0]};
+      end
+    endcase
+  endfunction
+
+  // Rewrite the case for the y rounding run. With every query 0, all scores and maxima are 0 and
+  // P = 256 for every key, so y is E8 of the mean of V over the 256 keys, exactly, because no sum
+  // below needs rounding. V is built to put that mean on E4M3 ties of both parities, on sticky
+  // bits, in the subnormals, on zero and on saturation. W_z of 0.5 and a residual of 0 then give
+  // z = E8(y / 2).
+  // Two rows see a single key instead. Row FAR_ROW scores 25,088 on key FAR_KEY, so every other
+  // key lies more than 128 below the maximum and gets P = 0. Row CARRY_ROW sums 2^25 - 1 units on
+  // key CARRY_KEY, which rounds up into the next binade (S = 16), and the other keys, at 0, get
+  // P = 0 as well. The y of each row is then E8 of that key's V.
+  task automatic build_y_rounding(input int weights, input int attend);
+    logic [7:0] code;
+    longint sums [64];
+    logic [7:0] y_code [64];
+    logic [7:0] z_code [64];
+    logic [7:0] far_value [64];
+    logic [7:0] carry_value [64];
+    logic [7:0] carry_bytes [7];
+    int carry_dims [7];
+    int first;
+    int key_first;
+
+    // Give output o of W_z the y channel o mod 64
+    for (int o = 0; o < 128; o++)
+      for (int j = 0; j < 64; j++)
+        in_mem[job_in_first[weights] + WZ_FIRST_BEAT + o][8 * j +: 8] = (j == o % 64) ? CODE_HALF : 8'h00;
+
+    // Clear the queries and residual tokens
+    first = job_in_first[attend];
+    for (int b = 0; b < Q_BEATS + RESIDUAL_BEATS; b++)
+      in_mem[first + b] = '0;
+
+    // Set the queries and keys of the two single-key rows, in dimensions that every other key leaves at 0
+    carry_bytes = '{8'h6F, 8'h4F, 8'h2F, 8'h0F, 8'h37, 8'h17, 8'h01};
+    carry_dims = '{0, 1, 2, 3, 32, 33, 34};
+    key_first = first + Q_BEATS + RESIDUAL_BEATS;
+    for (int i = 0; i < KEY_BEATS; i++) begin
+      in_mem[key_first + i][8 * 63 +: 8] = 8'h00;
+      foreach (carry_dims[n])
+        in_mem[key_first + i][8 * carry_dims[n] +: 8] = 8'h00;
+    end
+    in_mem[first + FAR_ROW][8 * 63 +: 8] = 8'h7E;
+    in_mem[key_first + FAR_KEY][8 * 63 +: 8] = 8'h7E;
+    foreach (carry_dims[n]) begin
+      in_mem[first + CARRY_ROW][8 * carry_dims[n] +: 8] = carry_bytes[n];
+      in_mem[key_first + CARRY_KEY][8 * carry_dims[n] +: 8] = (carry_dims[n] < 32) ? 8'h38 : 8'h01;
+    end
+
+    // Fill the values by channel group, four channels to a group
+    foreach (sums[d])
+      sums[d] = 0;
+    for (int i = 0; i < KEY_BEATS; i++)
+      for (int d = 0; d < 64; d++) begin
+        code = y_pattern_value(d / 4, i);
+        in_mem[key_first + KEY_BEATS + i][8 * d +: 8] = code;
+        sums[d] += e4m3_units(code);
+        if (i == FAR_KEY)
+          far_value[d] = code;
+        if (i == CARRY_KEY)
+          carry_value[d] = code;
+      end
+
+    // Compute the expected z, the same in both halves of every query
+    for (int d = 0; d < 64; d++) begin
+      y_code[d] = e8_code(sums[d], -17);
+      z_code[d] = e8_code(e4m3_units(y_code[d]), -10);
+    end
+    for (int b = 0; b < job_out[attend]; b++)
+      for (int j = 0; j < 64; j++) begin
+        if (b / 2 == FAR_ROW)
+          code = e8_code(e4m3_units(e8_code(e4m3_units(far_value[j]), -9)), -10);
+        else if (b / 2 == CARRY_ROW)
+          code = e8_code(e4m3_units(e8_code(e4m3_units(carry_value[j]), -9)), -10);
+        else
+          code = z_code[j];
+        out_mem[job_out_first[attend] + b][8 * j +: 8] = code;
+      end
+    $display("y rounding: y of channel groups %h %h %h %h %h %h %h %h %h %h %h %h %h %h", y_code[0], y_code[4],
+             y_code[8], y_code[12], y_code[16], y_code[20], y_code[24], y_code[28], y_code[32], y_code[36], y_code[40],
+             y_code[44], y_code[48], y_code[52]);
+  endtask
+
+  // Run: load weights with the W_z above, then the attend job alone
+  task automatic run_y_rounding();
+    int attend;
+    attend = -1;
+    for (int j = 0; j < job_total; j++)
+      if (job_kind[j] == KIND_ATTEND && attend < 0)
+        attend = j;
+    if (job_kind[0] != KIND_WEIGHTS || attend < 0 || job_count[attend] != 0) begin
+      fail("the case has no load weights job and attend job of one key block");
+      return;
+    end
+    build_y_rounding(0, attend);
+    run_jobs(0, 0);
+    rewind_case(attend);
+    run_jobs(attend, attend);
   endtask
 
   // Last job of the case that sends output beats
@@ -853,9 +1056,70 @@ module nlb_engine_tb;
                      job_out[last]));
     $display("job %0d completed across presetn at cycle %0d", last, cycle);
 
+    // A reset with test_mode at 1 ends at the first edge, so the first access has no wait state
+    test_mode_reset();
+    wait_snapshot();
+
     // START works again, on the weights loaded before the reset
     rewind_case(first);
     run_jobs(first, first);
+  endtask
+
+  // Pulse presetn with test_mode at 1, which bypasses the two synchronizing stages
+  task automatic test_mode_reset();
+    logic [31:0] status;
+    @(posedge pclk);
+    #(APB_HOLD);
+    test_mode = 1'b1;
+    #2.0;
+    presetn = 1'b0;
+    $display("presetn asserted with test_mode at 1 at cycle %0d", cycle);
+    repeat (4) @(posedge pclk);
+    #3.0;
+    presetn = 1'b1;
+    irq_enable = 1'b0;
+    $display("presetn released with test_mode at 1 at cycle %0d", cycle);
+
+    // Set up a STATUS read at the first edge, so its access cycle follows the second
+    apb_in_reset_run = 1'b1;
+    apb_read_ok(ADDR_STATUS, status);
+    apb_in_reset_run = 1'b0;
+    if (apb_waits != 0)
+      fail($sformatf("first access after presetn with test_mode at 1 took %0d wait states", apb_waits));
+    if (status[SNAP_VALID] !== 1'b0 || status[DONE] !== 1'b0 || status[ABORTED] !== 1'b0 || status[ERROR] !== 1'b0)
+      fail($sformatf("STATUS 0x%02h right after presetn with test_mode at 1", status));
+    #(APB_HOLD);
+    test_mode = 1'b0;
+    expect_reset_values("after presetn with test_mode at 1");
+  endtask
+
+  // Hold back the first K beat of a key block of the first attend job
+  task automatic pause_key_block(input int block);
+    for (int j = 0; j < job_total; j++)
+      if (job_kind[j] == KIND_ATTEND) begin
+        pause_index = job_in_first[j] + Q_BEATS + RESIDUAL_BEATS + 2 * KEY_BEATS * block;
+        pause_left = KEY_PAUSE_CYCLES;
+        $display("ingress paused for %0d cycles before key block %0d of job %0d", KEY_PAUSE_CYCLES, block, j);
+        return;
+      end
+  endtask
+
+  // Hold out_ready at 0 from the first z beat of every query block, while the stream runs ahead
+  task automatic hold_query_outputs();
+    for (int j = 0; j < job_total; j++) begin
+      if (job_kind[j] != KIND_ATTEND)
+        continue;
+      for (int q = 0; q < job_out[j] / QUERY_OUTPUT_BEATS; q++) begin
+        wait (out_allowed > job_out_first[j] && out_ptr == job_out_first[j] + QUERY_OUTPUT_BEATS * q);
+        do
+          @(posedge clk);
+        while (out_valid !== 1'b1);
+        out_force_stall = 1'b1;
+        $display("out_ready held at 0 at z beat 0 of query block %0d of job %0d, cycle %0d", q, j, cycle);
+        repeat (QUERY_HOLD_CYCLES) @(posedge clk);
+        out_force_stall = 1'b0;
+      end
+    end
   endtask
 
   // Run: rst_n pulsed a few ns after START
@@ -1035,7 +1299,7 @@ module nlb_engine_tb;
     #0.001;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    case_dir = {"tests/cases/engine/", test_name};
+    case_dir = {"tests/cases/engine/", test_name == "y_rounding" ? "core_reset" : test_name};
     $display("run %s, core clock %0.3f ns", test_name, period_ns);
     load_case();
     if (error_count > 0)
@@ -1051,14 +1315,22 @@ module nlb_engine_tb;
           run_jobs(0, job_total - 1);
           check_block_periods(job_total - 1);
         end
-        "corners", "long_project": run_jobs(0, job_total - 1);
+        "corners": begin
+          pause_key_block(1);
+          run_jobs(0, job_total - 1);
+        end
+        "long_project": run_jobs(0, job_total - 1);
         "stream_ahead": run_jobs(0, job_total - 1);
         "egress_stall": begin
           in_gaps = 1'b1;
           out_stall = 1'b1;
+          fork
+            hold_query_outputs();
+          join_none
           run_jobs(0, job_total - 1);
         end
         "core_reset": run_core_reset();
+        "y_rounding": run_y_rounding();
         "apb_reset": run_apb_reset();
         "start_reset": run_start_reset();
         "apb_errors": run_apb_errors();

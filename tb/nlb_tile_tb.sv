@@ -15,7 +15,10 @@ module nlb_tile_tb;
 
   // Uplink kinds and commands
   localparam logic [2:0] UP_SUM = 3'd1;
+  localparam logic [2:0] UP_ACC = 3'd2;
+  localparam logic [2:0] UP_ZP = 3'd3;
   localparam logic [3:0] OP_BLOCK = 4'd2;
+  localparam logic [3:0] OP_OUTPUT = 4'd3;
 
   // Credits: Q, FIFO, K and V
   localparam int CREDIT_Q = 0;
@@ -29,8 +32,16 @@ module nlb_tile_tb;
   localparam longint Q_SPACING = 4;
   localparam int RESET_CYCLES = 12;
 
-  // Resets in each of the 7 cycles up to the first K credit, and likewise for V
+  // Resets in each of the 7 cycles up to the first K credit, and likewise for V, first held for
+  // RESET_CYCLES and then for a single cycle
   localparam int RESET_POINTS = 7;
+  localparam int SHORT_RESET_CYCLES = 1;
+
+  // Group maximum far above every score of a row, returned from a given key block on
+  localparam logic [31:0] FAR_MAXIMUM = 32'h4480_0000;
+  localparam int FAR_ROWS = 2;
+  localparam int FAR_ROW [FAR_ROWS] = '{6, 17};
+  localparam int FAR_BLOCK [FAR_ROWS] = '{0, 2};
 
   // up_ready patterns, one bit per cycle, changed every 16 cycles and at every SUM window
   localparam logic [15:0] READY_PATTERNS [8] = '{16'h5555, 16'h9249, 16'h7777, 16'h0101, 16'h3333, 16'hFEFE,
@@ -97,6 +108,12 @@ module nlb_tile_tb;
   int rmax_total = 0;
   int key_blocks = 0;
 
+  // Sizes of the block that equal_keys builds, as variables so that its loops stay loops
+  int block_rows = 32;
+  int block_keys = 64;
+  int head_dims = 64;
+  int tile_outputs = 32;
+
   // Bench state
   int error_count = 0;
   longint cycle = 0;
@@ -107,6 +124,9 @@ module nlb_tile_tb;
   int assert_hold = 0;
   bit dn_gaps = 1'b0;
   bit dn_reserved = 1'b0;
+  bit dn_unknown = 1'b0;
+  int unknown_ptr = -1;
+  int unknown_sent = 0;
   bit up_stall = 1'b0;
   int up_stall_left = 0;
   bit up_pattern = 1'b0;
@@ -138,6 +158,7 @@ module nlb_tile_tb;
   bit reset_request = 1'b0;
   bit in_reset = 1'b0;
   int reset_left = 0;
+  int reset_cycles = RESET_CYCLES;
 
   // Throughput marks
   longint first_block_cycle = -1;
@@ -200,6 +221,7 @@ module nlb_tile_tb;
     rmax_ptr = 0;
     rmax_run = 0;
     key_second_half = 1'b0;
+    unknown_ptr = -1;
     last_key_cycle = -1000;
     last_q_cycle = -1000;
     first_block_cycle = -1;
@@ -325,7 +347,7 @@ module nlb_tile_tb;
     if (reset_request) begin
       reset_request = 1'b0;
       in_reset = 1'b1;
-      reset_left = RESET_CYCLES;
+      reset_left = reset_cycles;
       reset_first = cycle;
       reset_last = -1;
       rst_n <= 1'b0;
@@ -423,6 +445,25 @@ module nlb_tile_tb;
       return;
     end
 
+    // Offer a command of no known opcode ahead of some commands, which the tile must drop
+    if (dn_unknown && kind == DN_CMD && unknown_ptr != dn_ptr) begin
+      if (credits[CREDIT_FIFO] == 0)
+        return;
+      unknown_ptr = dn_ptr;
+      if (random_dn_next() % 2 == 0) begin
+        int unsigned opcode;
+        opcode = random_dn_next() % 13;
+        if (opcode != 0)
+          opcode += 3;
+        credits[CREDIT_FIFO]--;
+        unknown_sent++;
+        dn_valid <= 1'b1;
+        dn_kind <= DN_CMD[2:0];
+        dn_data <= {{7{random_dn_next()}}, (random_dn_next() & 32'hFFFF_FFF0) | opcode};
+        return;
+      end
+    end
+
     // Keep the port spacing and the credits
     credit = credit_of(kind);
     send = 1'b1;
@@ -469,6 +510,190 @@ module nlb_tile_tb;
   assert property (rmax_return)
   else fail("rmax_in_valid does not follow rmax_out_valid 3 cycles later");
 
+  // Exact product of two E4M3 values in units of 2^-18
+  function automatic longint e4m3_product(input logic [7:0] a, input logic [7:0] b);
+    longint magnitude_a;
+    longint magnitude_b;
+    int shift_a;
+    int shift_b;
+    longint product;
+    magnitude_a = (a[6:3] == 4'd0) ? longint'(a[2:0]) : longint'(a[2:0]) + 8;
+    magnitude_b = (b[6:3] == 4'd0) ? longint'(b[2:0]) : longint'(b[2:0]) + 8;
+    shift_a = (a[6:3] == 4'd0) ? 0 : int'(a[6:3]) - 1;
+    shift_b = (b[6:3] == 4'd0) ? 0 : int'(b[6:3]) - 1;
+    product = (magnitude_a * magnitude_b) <<< (shift_a + shift_b);
+    return (a[7] ^ b[7]) ? -product : product;
+  endfunction
+
+  // RNE32 of an exact sum in units of 2^-18; no sum of E4M3 products is below 2^-126
+  function automatic logic [31:0] round_fp32(input longint sum);
+    longint unsigned magnitude;
+    longint unsigned mantissa;
+    longint unsigned rest;
+    longint unsigned half;
+    int top;
+    if (sum == 0)
+      return 32'd0;
+    magnitude = (sum < 0) ? longint'(-sum) : longint'(sum);
+    top = 63;
+    while (magnitude[top] == 1'b0)
+      top--;
+    if (top > 23) begin
+      mantissa = magnitude >> (top - 23);
+      rest = magnitude & ((64'd1 << (top - 23)) - 1);
+      half = 64'd1 << (top - 24);
+      if (rest > half || (rest == half && mantissa[0]))
+        mantissa++;
+      if (mantissa[24]) begin
+        mantissa = mantissa >> 1;
+        top++;
+      end
+    end
+    else
+      mantissa = magnitude << (23 - top);
+    return {sum < 0, 8'(top + 109), mantissa[22:0]};
+  endfunction
+
+  // Build a block in which the 64 keys are equal, so each row has one score S and, with S
+  // returned as its group maximum, P = 256 for every key, l = 16384 and O = RNE32(256 sum of V).
+  // Row 0 sums to 2^25 - 1 units, which rounds up into the next binade, and row 1 is its
+  // negative, so that its maximum is negative, as are those of some random rows.
+  task automatic build_equal_keys();
+    logic [7:0] query [32][64];
+    logic [7:0] key [64];
+    logic [7:0] value [64][64];
+    logic [7:0] y_row [32][64];
+    logic [7:0] weight [32][64];
+    logic [7:0] carry_bytes [7];
+    logic [31:0] scores [32];
+    logic [31:0] outputs [32][64];
+    logic [31:0] zp [32][32];
+    int line;
+    int beat;
+
+    // Set every key to 1.0 in dimensions 0 to 31 and 2^-9 in 32 to 63
+    for (int d = 0; d < head_dims; d++)
+      key[d] = (d < 32) ? 8'h38 : 8'h01;
+
+    // Fill the queries with the rounding row, its negative, a zero row and random rows
+    carry_bytes = '{8'h6F, 8'h4F, 8'h2F, 8'h0F, 8'h37, 8'h17, 8'h01};
+    for (int r = 0; r < block_rows; r++)
+      for (int d = 0; d < head_dims; d++)
+        query[r][d] = (r < 3) ? 8'h00 : 8'(random_dn_next());
+    for (int i = 0; i < 4; i++) begin
+      query[0][i] = carry_bytes[i];
+      query[1][i] = carry_bytes[i] | 8'h80;
+    end
+    for (int i = 4; i < 7; i++) begin
+      query[0][28 + i] = carry_bytes[i];
+      query[1][28 + i] = carry_bytes[i] | 8'h80;
+    end
+    for (int k = 0; k < block_keys; k++)
+      for (int d = 0; d < head_dims; d++) begin
+        value[k][d] = 8'(random_dn_next());
+        weight[k % 32][d] = 8'(random_dn_next());
+      end
+    for (int r = 0; r < block_rows; r++)
+      for (int d = 0; d < head_dims; d++)
+        y_row[r][d] = 8'(random_dn_next());
+
+    // Compute the scores, with the exponent lowered by 3
+    for (int r = 0; r < block_rows; r++) begin
+      longint sum;
+      sum = 0;
+      for (int d = 0; d < head_dims; d++)
+        sum += e4m3_product(query[r][d], key[d]);
+      scores[r] = round_fp32(sum);
+      if (scores[r] != 32'd0)
+        scores[r][30:23] = scores[r][30:23] - 8'd3;
+      rmax_out_mem[r] = scores[r];
+      rmax_in_mem[r] = scores[r];
+    end
+    if (scores[0] != 32'h4180_0000 || scores[1] != 32'hC180_0000)
+      fail($sformatf("rounding rows give %h and %h, expected 16 and -16", scores[0], scores[1]));
+
+    // Compute the partial outputs with P = 256 (0x78) for every key, and the output projection
+    for (int d = 0; d < head_dims; d++) begin
+      longint sum;
+      sum = 0;
+      for (int k = 0; k < block_keys; k++)
+        sum += e4m3_product(8'h78, value[k][d]);
+      for (int r = 0; r < block_rows; r++)
+        outputs[r][d] = round_fp32(sum);
+    end
+    for (int q = 0; q < block_rows; q++)
+      for (int o = 0; o < tile_outputs; o++) begin
+        longint sum;
+        sum = 0;
+        for (int i = 0; i < head_dims; i++)
+          sum += e4m3_product(weight[o][i], y_row[q][i]);
+        zp[q][o] = round_fp32(sum);
+      end
+
+    // Write the downlink: Q rows, K, V, the block, then y rows, OP_OUTPUT and the W_z words
+    line = 0;
+    for (int r = 0; r < block_rows; r++)
+      for (int h = 0; h < 2; h++) begin
+        dn_mem[line] = {DN_Q, 256'd0};
+        for (int i = 0; i < 32; i++)
+          dn_mem[line][8 * i +: 8] = query[r][32 * h + i];
+        line++;
+      end
+    for (int k = 0; k < block_keys; k++)
+      for (int h = 0; h < 2; h++) begin
+        dn_mem[line] = {DN_K, 256'd0};
+        for (int i = 0; i < 32; i++)
+          dn_mem[line][8 * i +: 8] = key[32 * h + i];
+        line++;
+      end
+    for (int k = 0; k < block_keys; k++)
+      for (int h = 0; h < 2; h++) begin
+        dn_mem[line] = {DN_V, 256'd0};
+        for (int i = 0; i < 32; i++)
+          dn_mem[line][8 * i +: 8] = value[k][32 * h + i];
+        line++;
+      end
+    dn_mem[line] = {DN_CMD, 248'd0, 4'b0011, OP_BLOCK};
+    line++;
+    dn_mem[line] = {DN_BARRIER, 256'd520};
+    line++;
+    for (int r = 0; r < block_rows; r++)
+      for (int h = 0; h < 2; h++) begin
+        dn_mem[line] = {DN_Y, 256'd0};
+        for (int i = 0; i < 32; i++)
+          dn_mem[line][8 * i +: 8] = y_row[r][32 * h + i];
+        line++;
+      end
+    dn_mem[line] = {DN_CMD, 252'd0, OP_OUTPUT};
+    line++;
+    for (int o = 0; o < tile_outputs; o++)
+      for (int h = 0; h < 2; h++) begin
+        dn_mem[line] = {DN_W, 256'd0};
+        for (int i = 0; i < 32; i++)
+          dn_mem[line][8 * i +: 8] = weight[o][32 * h + i];
+        line++;
+      end
+
+    // Write the expected SUM, ACC and ZP beats
+    beat = 0;
+    for (int j = 0; j < 8; j++) begin
+      up_mem[beat] = {1'b0, UP_SUM, {4{32'h4680_0000}}};
+      beat++;
+    end
+    for (int r = 0; r < block_rows; r++)
+      for (int j = 0; j < 16; j++) begin
+        up_mem[beat] = {1'b0, UP_ACC, outputs[r][4 * j + 3], outputs[r][4 * j + 2], outputs[r][4 * j + 1],
+                        outputs[r][4 * j]};
+        beat++;
+      end
+    for (int q = 0; q < block_rows; q++)
+      for (int j = 0; j < 8; j++) begin
+        up_mem[beat] = {1'b0, UP_ZP, zp[q][4 * j + 3], zp[q][4 * j + 2], zp[q][4 * j + 1], zp[q][4 * j]};
+        beat++;
+      end
+    $display("equal keys: scores of the rounding rows %h and %h", scores[0], scores[1]);
+  endtask
+
   // Read the case files of the run
   task automatic load_case();
     int q_run;
@@ -484,10 +709,14 @@ module nlb_tile_tb;
       rmax_out_mem[i] = '1;
     foreach (rmax_in_mem[i])
       rmax_in_mem[i] = '1;
-    $readmemh({case_dir, "/dn.hex"}, dn_mem);
-    $readmemh({case_dir, "/up.hex"}, up_mem);
-    $readmemh({case_dir, "/rmax_out.hex"}, rmax_out_mem);
-    $readmemh({case_dir, "/rmax_in.hex"}, rmax_in_mem);
+    if (test_name == "equal_keys")
+      build_equal_keys();
+    else begin
+      $readmemh({case_dir, "/dn.hex"}, dn_mem);
+      $readmemh({case_dir, "/up.hex"}, up_mem);
+      $readmemh({case_dir, "/rmax_out.hex"}, rmax_out_mem);
+      $readmemh({case_dir, "/rmax_in.hex"}, rmax_in_mem);
+    end
 
     // Count the lines
     while (dn_total < DN_DEPTH && dn_mem[dn_total] !== '1)
@@ -534,8 +763,8 @@ module nlb_tile_tb;
     // Allow four times the cycles of the key blocks and streams, for reruns and stalls
     watchdog_cycles += 8 * longint'(dn_total) + 8 * longint'(up_total) + 525 * longint'(rmax_total);
 
-    $display("case %s: %0d downlink lines, %0d uplink beats, %0d row maxima", case_dir, dn_total, up_total,
-             rmax_total);
+    $display("case %s: %0d downlink lines, %0d uplink beats, %0d row maxima",
+             test_name == "equal_keys" ? "built by the bench" : case_dir, dn_total, up_total, rmax_total);
   endtask
 
   // Assert rst_n in a given cycle counted from the last release, and wait for the release
@@ -563,6 +792,33 @@ module nlb_tile_tb;
       reset_at(k_point - i);
     for (int i = 0; i < RESET_POINTS; i++)
       reset_at(v_point - i);
+
+    // Repeat the points with resets of one cycle, after which nothing from before may show
+    reset_cycles = SHORT_RESET_CYCLES;
+    for (int i = 0; i < RESET_POINTS; i++)
+      reset_at(k_point - i);
+    for (int i = 0; i < RESET_POINTS; i++)
+      reset_at(v_point - i);
+  endtask
+
+  // Return a group maximum far above the scores of some rows. Their factor and every P then
+  // flush to +0, so their row sums and partial outputs are +0, and the tile sends the far maximum
+  // as its own in later key blocks.
+  task automatic set_far_maxima();
+    for (int r = 0; r < FAR_ROWS; r++) begin
+      for (int b = FAR_BLOCK[r]; b < key_blocks; b++) begin
+        int index;
+        index = 32 * b + FAR_ROW[r];
+        if (b > FAR_BLOCK[r])
+          rmax_out_mem[index] = FAR_MAXIMUM;
+        rmax_in_mem[index] = FAR_MAXIMUM;
+      end
+      up_mem[FAR_ROW[r] / 4][32 * (FAR_ROW[r] % 4) +: 32] = 32'd0;
+      for (int j = 0; j < 16; j++)
+        up_mem[8 + 16 * FAR_ROW[r] + j][127:0] = '0;
+    end
+    $display("group maxima of rows %0d and %0d set to %h from key blocks %0d and %0d", FAR_ROW[0], FAR_ROW[1],
+             FAR_MAXIMUM, FAR_BLOCK[0], FAR_BLOCK[1]);
   endtask
 
   // Wait for every expected beat, then check that nothing more comes
@@ -575,6 +831,11 @@ module nlb_tile_tb;
         fail($sformatf("credit %0d: %0d of %0d held at the end", i, credits[i], credits_initial[i]));
     $display("credits returned: Q %0d, FIFO %0d, K %0d, V %0d", credits_returned[CREDIT_Q],
              credits_returned[CREDIT_FIFO], credits_returned[CREDIT_K], credits_returned[CREDIT_V]);
+    if (dn_unknown) begin
+      $display("%0d commands of no known opcode sent", unknown_sent);
+      if (unknown_sent == 0)
+        fail("no command of unknown opcode was sent");
+    end
   endtask
 
   // Sequence the run
@@ -582,7 +843,11 @@ module nlb_tile_tb;
     #0.001;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    case_name = test_name == "reset_points" ? "reset" : test_name;
+    case (test_name)
+      "reset_points": case_name = "reset";
+      "far_maximum": case_name = "workload";
+      default: case_name = test_name;
+    endcase
     case_dir = {"tests/cases/tile/", case_name};
     $display("run %s, clock period %0.3f ns", test_name, period_ns);
     credits_initial[CREDIT_Q] = 1;
@@ -595,13 +860,15 @@ module nlb_tile_tb;
       finish_bench();
 
     case (test_name)
-      "workload", "project", "corners": ;
-      "reset_points": watchdog_cycles *= 2 * RESET_POINTS + 2;
+      "workload", "project", "corners", "equal_keys": ;
+      "reset_points": watchdog_cycles *= 4 * RESET_POINTS + 2;
+      "far_maximum": set_far_maxima();
       "uplink_stall": up_stall = 1'b1;
       "uplink_pattern": up_pattern = 1'b1;
       "credits": begin
         dn_gaps = 1'b1;
         dn_reserved = 1'b1;
+        dn_unknown = 1'b1;
       end
       "reset": ;
       default: fail({"unknown run ", test_name});
