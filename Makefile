@@ -225,16 +225,23 @@ layout-checks-tile: $(TILE_DIR)/final.gds
 layout-checks-engine: $(ENGINE_DIR)/final.gds
 	signoff run signoff/nlb_engine.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/nlb_engine.layout
 
-# Whole sign-off of both levels from a clean build, the tile first, since the engine reads its views
+# Whole sign-off of both levels from a clean build, the tile first, since the engine reads its views,
+# and the project's own checks of the routed levels
 signoff: route-tile route-engine
 	signoff run signoff/nlb_tile.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/nlb_engine.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) check-router check-metrics-tile check-metrics-engine flat-timing multicast-slack
+	$(MAKE) scan-shift-tile scan-shift-engine netlist-x-tile netlist-x-engine
 
 # Layout metrics, flat timing and multicast slack
 include flow/metrics.mk
 
 # Equivalence of each level's last netlist with its RTL
 include tools/eqcheck.mk
+
+# Scan shift and reset of each level's routed netlist
+include tools/netlist_sim.mk
+include flow/netlist_checks.mk
 
 # Continuous integration
 # The function checks and the layout run side by side, each with its own share of the cores.
@@ -268,5 +275,11 @@ ci-layout:
 	$(MAKE) check-metrics-engine
 	$(MAKE) test-check-metrics
 	$(MAKE) flat-timing
+	$(MAKE) scan-shift-tile
+	$(MAKE) scan-shift-engine
+	$(MAKE) test-scan-shift
+	$(MAKE) netlist-x-tile
+	$(MAKE) netlist-x-engine
+	$(MAKE) test-netlist-x
 
 FORCE:
