@@ -1044,13 +1044,25 @@ module tile_ctrl #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after the first reset
+  // The state before it is random, and inside the engine the tile's reset arrives a few cycles
+  // after the clock starts.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // read P only from the bank that holds the group's exponentials
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     issue_fire && (issue_group.kind == KIND_VALUE) |-> probability_valid[issue_group.index[0]]
     && (probability_id[issue_group.index[0]] == {issue_group.parity, issue_group.index}));
 
   // write P only into a bank that no weighted-value phase reads
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     exp_fire |-> !(issue_active && (issue_group.kind == KIND_VALUE) && (issue_group.index[0] == exp_bank)));
+`endif
 
 endmodule

@@ -710,6 +710,17 @@ module tile_softmax #(
   assign rs_out_valid = rescale_valid_delayed[MUL_LATENCY + ADD_LATENCY - 1];
   assign rs_out_tag = rescale_tag_delayed[MUL_LATENCY + ADD_LATENCY - 1];
 
+`ifndef SYNTHESIS
+  // Check only after the first reset
+  // The state before it is random, and inside the engine the tile's reset arrives a few cycles
+  // after the clock starts.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // overwrite a score only after its exponent read
   // The next group's results land in the same slots in the same order, so
   // exp_start must come at least COLUMNS cycles before that group's first result.
@@ -717,15 +728,16 @@ module tile_softmax #(
 
   assign score_read_before_write = !scores_unread && !(exp_active && (read_slot < write_slot || (read_slot == write_slot && read_position != 3'(COLUMNS - 1))));
 
-  assert property (@(posedge clk) disable iff (!rst_n) result_valid |-> score_read_before_write);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) result_valid |-> score_read_before_write);
 
   // load the serializer only when it is empty or on its last score
-  assert property (@(posedge clk) disable iff (!rst_n) result_valid |-> (!held_busy || held_final));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) result_valid |-> (!held_busy || held_final));
 
   // share the exponent unit and the maximum read without overlap
-  assert property (@(posedge clk) disable iff (!rst_n) rmax_in_valid |-> !exp_active && !send_active);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) rmax_in_valid |-> !exp_active && !send_active);
 
   // start an exponent phase only after the group maximum is stored
-  assert property (@(posedge clk) disable iff (!rst_n) exp_start |-> exp_done && max_ready && !exp_active);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) exp_start |-> exp_done && max_ready && !exp_active);
+`endif
 
 endmodule
