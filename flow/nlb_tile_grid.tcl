@@ -8,13 +8,15 @@ set_voltage_domain -name Core -power VDD -ground VSS
 
 # Build the core grid
 # M1 and M2 rails follow the rows, M5 and M6 straps carry the current across the tile, and
-# the M7 straps are the tile's supply pins, which the engine's M8 straps land on.
+# the M7 straps are the tile's supply pins, which the engine's M8 straps land on. The SRAMs
+# draw their current through the M5 to M6 vias above them, so both layers are twice as dense
+# as the cells alone need, and the M7 pins stand every 5.4 um.
 define_pdn_grid -name tile_core -pins M7
 add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
-add_pdn_stripe -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.0
-add_pdn_stripe -layer M6 -width 0.288 -spacing 1.2 -pitch 10.8 -offset 2.0
-add_pdn_stripe -layer M7 -width 0.544 -spacing 2.0 -pitch 21.6 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -layer M5 -width 0.12 -spacing 0.6 -pitch 2.7 -offset 1.0
+add_pdn_stripe -layer M6 -width 0.288 -spacing 1.2 -pitch 5.4 -offset 2.0
+add_pdn_stripe -layer M7 -width 0.544 -spacing 2.0 -pitch 5.4 -offset 1.6 -extend_to_boundary
 add_pdn_connect -layers {M1 M2}
 add_pdn_connect -layers {M2 M5}
 add_pdn_connect -layers {M5 M6}
