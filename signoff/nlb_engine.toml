@@ -139,3 +139,14 @@ reason = "the register file refuses START with KIND 3 and the configuration cros
 module = "tile_ctrl"
 text = ["default: state <= STATE_IDLE;"]
 reason = "the sequencer sends the tiles only OP_PROJECT, OP_BLOCK and OP_OUTPUT, so no command of another opcode reaches a tile inside the engine; the tile bench sends such commands in its credits run"
+
+# Unread register-file inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_strb[2]", "apb_strb[3]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "registers are selected by apb_addr[11:2] and every writable field lies in bits 15 to 0, so the byte address bits, the upper strobes and the upper data bits are ignored as the interface specifies"
+
+# Divider registers that the RTL reader cannot pair
+[[retimed]]
+registers = ["u_reduce.u_div.*"]
+reason = "the RTL reader names bit 0 of the divider's exponent pipeline in lanes 2 and 3 by its flat index (step_exponent[6]) where the netlist keeps element and bit (step_exponent[1][0]), and result[31:16] find no partner, so the dependent sign registers read as different; the equivalence check of the routed engine with its RTL (make eqcheck-engine) proves the divider"
