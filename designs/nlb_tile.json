@@ -54,7 +54,8 @@
       "+test=reset_points",
       "+test=uplink_pattern",
       "+test=far_maximum",
-      "+test=equal_keys"
+      "+test=equal_keys",
+      "+test=small_factors"
     ]
   },
   "spec": "doc/interface.rst",

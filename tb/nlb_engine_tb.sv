@@ -40,8 +40,11 @@ module nlb_engine_tb;
   // y rounding: W_z of 0.5 (0x30) on y channel o mod 64 of each output o, and the rows that see a
   // single key
   localparam logic [7:0] CODE_HALF = 8'h30;
-  localparam int FAR_ROW = 5;
+  localparam int FAR_ROW = 4;
+  localparam int FAR_ROWS = 4;
   localparam int FAR_KEY = 194;
+  localparam int FAR_DIM = 47;
+  localparam int FAR_TERMS = 16;
   localparam int CARRY_ROW = 9;
   localparam int CARRY_KEY = 77;
 
@@ -615,10 +618,14 @@ module nlb_engine_tb;
   // below needs rounding. V is built to put that mean on E4M3 ties of both parities, on sticky
   // bits, in the subnormals, on zero and on saturation. W_z of 0.5 and a residual of 0 then give
   // z = E8(y / 2).
-  // Two rows see a single key instead. Row FAR_ROW scores 25,088 on key FAR_KEY, so every other
-  // key lies more than 128 below the maximum and gets P = 0. Row CARRY_ROW sums 2^25 - 1 units on
-  // key CARRY_KEY, which rounds up into the next binade (S = 16), and the other keys, at 0, get
-  // P = 0 as well. The y of each row is then E8 of that key's V.
+  // Five rows see a single key instead. The FAR_ROWS rows of one query group from FAR_ROW on score
+  // 2^15 - 2^-4 on key FAR_KEY, so every other key lies more than 128 below the maximum and gets
+  // P = 0. That score is 448 x 448 plus 16 powers of two in dimensions FAR_DIM on, which sets
+  // every mantissa bit from 22 down to 5 before the scaling by 1/8. A score that loses any of them
+  // on its way to the exponent lies at least 2^-4 below its own maximum and gets P below 256.
+  // Row CARRY_ROW sums 2^25 - 1 units on key CARRY_KEY, which rounds up into the next binade
+  // (S = 16), and the other keys, at 0, get P = 0 as well. The y of each row is then E8 of that
+  // key's V.
   task automatic build_y_rounding(input int weights, input int attend);
     logic [7:0] code;
     longint sums [64];
@@ -628,6 +635,8 @@ module nlb_engine_tb;
     logic [7:0] carry_value [64];
     logic [7:0] carry_bytes [7];
     int carry_dims [7];
+    int far_powers [FAR_TERMS];
+    longint far_sum;
     int first;
     int key_first;
 
@@ -641,21 +650,42 @@ module nlb_engine_tb;
     for (int b = 0; b < Q_BEATS + RESIDUAL_BEATS; b++)
       in_mem[first + b] = '0;
 
-    // Set the queries and keys of the two single-key rows, in dimensions that every other key leaves at 0
+    // Set the queries and keys of the single-key rows, in dimensions that every other key leaves at 0
     carry_bytes = '{8'h6F, 8'h4F, 8'h2F, 8'h0F, 8'h37, 8'h17, 8'h01};
     carry_dims = '{0, 1, 2, 3, 32, 33, 34};
+    far_powers = '{15, 14, 13, 11, 10, 9, 8, 7, 6, 5, 4, 3, 2, 1, 0, -1};
     key_first = first + Q_BEATS + RESIDUAL_BEATS;
     for (int i = 0; i < KEY_BEATS; i++) begin
       in_mem[key_first + i][8 * 63 +: 8] = 8'h00;
+      for (int n = 0; n < FAR_TERMS; n++)
+        in_mem[key_first + i][8 * (FAR_DIM + n) +: 8] = 8'h00;
       foreach (carry_dims[n])
         in_mem[key_first + i][8 * carry_dims[n] +: 8] = 8'h00;
     end
-    in_mem[first + FAR_ROW][8 * 63 +: 8] = 8'h7E;
     in_mem[key_first + FAR_KEY][8 * 63 +: 8] = 8'h7E;
+    for (int r = FAR_ROW; r < FAR_ROW + FAR_ROWS; r++)
+      in_mem[first + r][8 * 63 +: 8] = 8'h7E;
+
+    // Split each power of two 2^p into 2^(p >> 1) in the query and the rest in the key
+    for (int n = 0; n < FAR_TERMS; n++) begin
+      int query_power;
+      query_power = far_powers[n] >>> 1;
+      in_mem[key_first + FAR_KEY][8 * (FAR_DIM + n) +: 8] = 8'((far_powers[n] - query_power + 7) << 3);
+      for (int r = FAR_ROW; r < FAR_ROW + FAR_ROWS; r++)
+        in_mem[first + r][8 * (FAR_DIM + n) +: 8] = 8'((query_power + 7) << 3);
+    end
     foreach (carry_dims[n]) begin
       in_mem[first + CARRY_ROW][8 * carry_dims[n] +: 8] = carry_bytes[n];
       in_mem[key_first + CARRY_KEY][8 * carry_dims[n] +: 8] = (carry_dims[n] < 32) ? 8'h38 : 8'h01;
     end
+
+    // Check the far score in units of 2^-18
+    far_sum = 0;
+    for (int d = 0; d < 64; d++)
+      far_sum += e4m3_units(in_mem[first + FAR_ROW][8 * d +: 8])
+                 * e4m3_units(in_mem[key_first + FAR_KEY][8 * d +: 8]);
+    if (far_sum != (64'd1 << 36) - (64'd1 << 17))
+      fail($sformatf("far score is %0d units of 2^-18, expected 2^36 - 2^17", far_sum));
 
     // Fill the values by channel group, four channels to a group
     foreach (sums[d])
@@ -678,7 +708,7 @@ module nlb_engine_tb;
     end
     for (int b = 0; b < job_out[attend]; b++)
       for (int j = 0; j < 64; j++) begin
-        if (b / 2 == FAR_ROW)
+        if (b / 2 >= FAR_ROW && b / 2 < FAR_ROW + FAR_ROWS)
           code = e8_code(e4m3_units(e8_code(e4m3_units(far_value[j]), -9)), -10);
         else if (b / 2 == CARRY_ROW)
           code = e8_code(e4m3_units(e8_code(e4m3_units(carry_value[j]), -9)), -10);

@@ -37,11 +37,23 @@ module nlb_tile_tb;
   localparam int RESET_POINTS = 7;
   localparam int SHORT_RESET_CYCLES = 1;
 
+  // One-cycle resets in 8 consecutive cycles of the weighted-value phase that follows the
+  // maxima of group 2, so that one of them cuts each step of an accumulator update
+  localparam int PULSE_POINTS = 8;
+  localparam int PULSE_MAXIMA = 12;
+  localparam int PULSE_DELAY = 16;
+
   // Group maximum far above every score of a row, returned from a given key block on
   localparam logic [31:0] FAR_MAXIMUM = 32'h4480_0000;
   localparam int FAR_ROWS = 2;
   localparam int FAR_ROW [FAR_ROWS] = '{6, 17};
   localparam int FAR_BLOCK [FAR_ROWS] = '{0, 2};
+
+  // Group maxima of the second key block of small_factors for its zero rows. From a maximum of 0
+  // they give exponents k of -111, -112 and -126 for the factor, and one below -126 that flushes it.
+  localparam int SMALL_ROWS = 4;
+  localparam int SMALL_FIRST_ROW = 2;
+  localparam logic [31:0] SMALL_MAXIMA [SMALL_ROWS] = '{32'h4299_0000, 32'h429A_0000, 32'h42AE_0000, 32'h42AF_8000};
 
   // up_ready patterns, one bit per cycle, changed every 16 cycles and at every SUM window
   localparam logic [15:0] READY_PATTERNS [8] = '{16'h5555, 16'h9249, 16'h7777, 16'h0101, 16'h3333, 16'hFEFE,
@@ -554,11 +566,83 @@ module nlb_tile_tb;
     return {sum < 0, 8'(top + 109), mantissa[22:0]};
   endfunction
 
+  // Value of an FP32 number in units of 2^-21, for the multiples of 2^-21 that scores and maxima are
+  function automatic longint fp32_units(input logic [31:0] x);
+    longint magnitude;
+    int shift;
+    if (x[30:23] == 8'd0)
+      return 0;
+    magnitude = longint'({1'b1, x[22:0]});
+    shift = int'(x[30:23]) - 129;
+    magnitude = (shift >= 0) ? magnitude <<< shift : magnitude >>> -shift;
+    return x[31] ? -magnitude : magnitude;
+  endfunction
+
+  // BF16 factor E(D) of a difference D <= 0 given in units of 2^-21
+  function automatic logic [15:0] exp_factor(input longint difference);
+    longint quotient;
+    longint remainder;
+    longint scaled;
+    longint power;
+    int fraction;
+    int table_value;
+    quotient = difference >>> 13;
+    remainder = difference - (quotient <<< 13);
+    if (remainder > 4096 || (remainder == 4096 && quotient[0]))
+      quotient++;
+    if (quotient < -32768)
+      quotient = -32768;
+    if (quotient > 0)
+      quotient = 0;
+    scaled = quotient * 5909;
+    power = scaled >>> 20;
+    fraction = int'((scaled >>> 13) & 127);
+    table_value = int'($floor((2.0 ** (real'(fraction) / 128.0)) * 128.0 + 0.5)) - 128;
+    if (power < -126)
+      return 16'd0;
+    return {1'b0, 8'(power + 127), 7'(table_value)};
+  endfunction
+
+  // RNE32 of an FP32 value times a BF16 factor; an exact product below 2^-126 is +0
+  function automatic logic [31:0] scale_fp32(input logic [31:0] x, input logic [15:0] factor);
+    longint unsigned product;
+    longint unsigned mantissa;
+    longint unsigned rest;
+    longint unsigned half;
+    int exponent;
+    int shift;
+    if (x[30:23] == 8'd0 || factor[14:7] == 8'd0)
+      return 32'd0;
+    product = longint'({1'b1, x[22:0]}) * longint'({1'b1, factor[6:0]});
+    exponent = int'(x[30:23]) + int'(factor[14:7]) - 127;
+    shift = 7;
+    if (product[31]) begin
+      shift = 8;
+      exponent++;
+    end
+    if (exponent <= 0)
+      return 32'd0;
+    mantissa = product >> shift;
+    rest = product & ((64'd1 << shift) - 1);
+    half = 64'd1 << (shift - 1);
+    if (rest > half || (rest == half && mantissa[0]))
+      mantissa++;
+    if (mantissa[24]) begin
+      mantissa = mantissa >> 1;
+      exponent++;
+    end
+    return {x[31] ^ factor[15], 8'(exponent), mantissa[22:0]};
+  endfunction
+
   // Build a block in which the 64 keys are equal, so each row has one score S and, with S
   // returned as its group maximum, P = 256 for every key, l = 16384 and O = RNE32(256 sum of V).
   // Row 0 sums to 2^25 - 1 units, which rounds up into the next binade, and row 1 is its
   // negative, so that its maximum is negative, as are those of some random rows.
-  task automatic build_equal_keys();
+  // With second_block set, the same K and V follow as a second key block, and the group maxima
+  // return S again, so a = 1, l = 32768 and O doubles, except in the zero rows SMALL_FIRST_ROW on.
+  // Those get the maxima SMALL_MAXIMA, far above their scores of 0, so every P is 0, l = a 16384
+  // and O = a O, with a factor a between 2^-126 and 2^-110 or 0.
+  task automatic build_equal_keys(input bit second_block);
     logic [7:0] query [32][64];
     logic [7:0] key [64];
     logic [7:0] value [64][64];
@@ -568,6 +652,8 @@ module nlb_tile_tb;
     logic [31:0] scores [32];
     logic [31:0] outputs [32][64];
     logic [31:0] zp [32][32];
+    logic [31:0] row_sums [32];
+    logic [15:0] factors [32];
     int line;
     int beat;
 
@@ -579,7 +665,7 @@ module nlb_tile_tb;
     carry_bytes = '{8'h6F, 8'h4F, 8'h2F, 8'h0F, 8'h37, 8'h17, 8'h01};
     for (int r = 0; r < block_rows; r++)
       for (int d = 0; d < head_dims; d++)
-        query[r][d] = (r < 3) ? 8'h00 : 8'(random_dn_next());
+        query[r][d] = (r < 3 || (second_block && r < SMALL_FIRST_ROW + SMALL_ROWS)) ? 8'h00 : 8'(random_dn_next());
     for (int i = 0; i < 4; i++) begin
       query[0][i] = carry_bytes[i];
       query[1][i] = carry_bytes[i] | 8'h80;
@@ -608,7 +694,21 @@ module nlb_tile_tb;
         scores[r][30:23] = scores[r][30:23] - 8'd3;
       rmax_out_mem[r] = scores[r];
       rmax_in_mem[r] = scores[r];
+      rmax_out_mem[block_rows + r] = second_block ? scores[r] : '1;
+      rmax_in_mem[block_rows + r] = second_block ? scores[r] : '1;
+      factors[r] = 16'h3F80;
+      row_sums[r] = second_block ? 32'h4700_0000 : 32'h4680_0000;
     end
+    if (second_block)
+      for (int i = 0; i < SMALL_ROWS; i++) begin
+        int r;
+        r = SMALL_FIRST_ROW + i;
+        rmax_in_mem[block_rows + r] = SMALL_MAXIMA[i];
+        factors[r] = exp_factor(fp32_units(scores[r]) - fp32_units(SMALL_MAXIMA[i]));
+        row_sums[r] = scale_fp32(32'h4680_0000, factors[r]);
+        $display("small factors: row %0d, group maximum %h, factor %h, row sum %h", r, SMALL_MAXIMA[i], factors[r],
+                 row_sums[r]);
+      end
     if (scores[0] != 32'h4180_0000 || scores[1] != 32'hC180_0000)
       fail($sformatf("rounding rows give %h and %h, expected 16 and -16", scores[0], scores[1]));
 
@@ -618,8 +718,13 @@ module nlb_tile_tb;
       sum = 0;
       for (int k = 0; k < block_keys; k++)
         sum += e4m3_product(8'h78, value[k][d]);
-      for (int r = 0; r < block_rows; r++)
+      for (int r = 0; r < block_rows; r++) begin
         outputs[r][d] = round_fp32(sum);
+        if (second_block && factors[r] == 16'h3F80)
+          outputs[r][d] = round_fp32(2 * sum);
+        else if (second_block)
+          outputs[r][d] = scale_fp32(outputs[r][d], factors[r]);
+      end
     end
     for (int q = 0; q < block_rows; q++)
       for (int o = 0; o < tile_outputs; o++) begin
@@ -653,8 +758,28 @@ module nlb_tile_tb;
           dn_mem[line][8 * i +: 8] = value[k][32 * h + i];
         line++;
       end
-    dn_mem[line] = {DN_CMD, 248'd0, 4'b0011, OP_BLOCK};
+    dn_mem[line] = {DN_CMD, 248'd0, second_block ? 4'b0001 : 4'b0011, OP_BLOCK};
     line++;
+
+    // Repeat K and V as the last key block
+    if (second_block) begin
+      for (int k = 0; k < block_keys; k++)
+        for (int h = 0; h < 2; h++) begin
+          dn_mem[line] = {DN_K, 256'd0};
+          for (int i = 0; i < 32; i++)
+            dn_mem[line][8 * i +: 8] = key[32 * h + i];
+          line++;
+        end
+      for (int k = 0; k < block_keys; k++)
+        for (int h = 0; h < 2; h++) begin
+          dn_mem[line] = {DN_V, 256'd0};
+          for (int i = 0; i < 32; i++)
+            dn_mem[line][8 * i +: 8] = value[k][32 * h + i];
+          line++;
+        end
+      dn_mem[line] = {DN_CMD, 248'd0, 4'b0010, OP_BLOCK};
+      line++;
+    end
     dn_mem[line] = {DN_BARRIER, 256'd520};
     line++;
     for (int r = 0; r < block_rows; r++)
@@ -677,7 +802,7 @@ module nlb_tile_tb;
     // Write the expected SUM, ACC and ZP beats
     beat = 0;
     for (int j = 0; j < 8; j++) begin
-      up_mem[beat] = {1'b0, UP_SUM, {4{32'h4680_0000}}};
+      up_mem[beat] = {1'b0, UP_SUM, row_sums[4 * j + 3], row_sums[4 * j + 2], row_sums[4 * j + 1], row_sums[4 * j]};
       beat++;
     end
     for (int r = 0; r < block_rows; r++)
@@ -709,8 +834,8 @@ module nlb_tile_tb;
       rmax_out_mem[i] = '1;
     foreach (rmax_in_mem[i])
       rmax_in_mem[i] = '1;
-    if (test_name == "equal_keys")
-      build_equal_keys();
+    if (test_name == "equal_keys" || test_name == "small_factors")
+      build_equal_keys(test_name == "small_factors");
     else begin
       $readmemh({case_dir, "/dn.hex"}, dn_mem);
       $readmemh({case_dir, "/up.hex"}, up_mem);
@@ -764,7 +889,8 @@ module nlb_tile_tb;
     watchdog_cycles += 8 * longint'(dn_total) + 8 * longint'(up_total) + 525 * longint'(rmax_total);
 
     $display("case %s: %0d downlink lines, %0d uplink beats, %0d row maxima",
-             test_name == "equal_keys" ? "built by the bench" : case_dir, dn_total, up_total, rmax_total);
+             (test_name == "equal_keys" || test_name == "small_factors") ? "built by the bench" : case_dir, dn_total,
+             up_total, rmax_total);
   endtask
 
   // Assert rst_n in a given cycle counted from the last release, and wait for the release
@@ -799,6 +925,19 @@ module nlb_tile_tb;
       reset_at(k_point - i);
     for (int i = 0; i < RESET_POINTS; i++)
       reset_at(v_point - i);
+  endtask
+
+  // Pulse the reset in consecutive cycles of a weighted-value phase, each followed by a rerun
+  task automatic run_reset_pulses();
+    reset_cycles = SHORT_RESET_CYCLES;
+    for (int i = 0; i < PULSE_POINTS; i++) begin
+      wait (rmax_ptr >= PULSE_MAXIMA);
+      repeat (PULSE_DELAY + i) @(posedge clk);
+      $display("reset pulse %0d, %0d cycles after row maximum %0d", i, PULSE_DELAY + i, PULSE_MAXIMA);
+      reset_request = 1'b1;
+      wait (in_reset);
+      wait (!in_reset);
+    end
   endtask
 
   // Return a group maximum far above the scores of some rows. Their factor and every P then
@@ -860,7 +999,7 @@ module nlb_tile_tb;
       finish_bench();
 
     case (test_name)
-      "workload", "project", "corners", "equal_keys": ;
+      "workload", "project", "corners", "equal_keys", "small_factors": ;
       "reset_points": watchdog_cycles *= 4 * RESET_POINTS + 2;
       "far_maximum": set_far_maxima();
       "uplink_stall": up_stall = 1'b1;
@@ -870,7 +1009,7 @@ module nlb_tile_tb;
         dn_reserved = 1'b1;
         dn_unknown = 1'b1;
       end
-      "reset": ;
+      "reset": watchdog_cycles *= 2;
       default: fail({"unknown run ", test_name});
     endcase
 
@@ -879,12 +1018,13 @@ module nlb_tile_tb;
     start_request = 1'b1;
     wait (running);
 
-    // Reset in mid-block, then run the case again from its start
+    // Reset in mid-block, then pulse the reset in the reruns, and run the case once more from its start
     if (test_name == "reset") begin
       wait (rmax_ptr >= 12);
       reset_request = 1'b1;
       wait (in_reset);
       wait (!in_reset);
+      run_reset_pulses();
     end
     if (test_name == "reset_points")
       run_reset_points();
