@@ -39,7 +39,7 @@ CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(P
 .PHONY: synth-tile synth-engine place-tile place-engine route-tile route-engine early-tile early-engine \
   record-images bump-sources pin-order check-floorplan test-check-floorplan check-ready-reset test-check-ready-reset test-model function-tile \
   function-engine four-state-tile four-state-engine ci ci-function ci-layout layout-checks-tile \
-  layout-checks-engine signoff FORCE
+  layout-checks-engine signoff prove-survivors FORCE
 
 synth-tile: $(TILE_DIR)/synth.v
 synth-engine: $(ENGINE_DIR)/synth.v
@@ -254,6 +254,7 @@ ci-function:
 	$(MAKE) function-engine FUNCTION_CHECKS=lock,design,bench,mutants,coverage SIGNOFF_JOBS=4
 	$(MAKE) four-state-tile
 	$(MAKE) four-state-engine
+	$(MAKE) prove-survivors
 
 ci-layout:
 	$(MAKE) route-tile
@@ -283,3 +284,19 @@ ci-layout:
 	$(MAKE) test-netlist-x
 
 FORCE:
+
+# Proofs behind two surviving mutants
+# Each property is proved by induction, and each is seen to fail by bounded search once its
+# bound or the downlink's key spacing is tightened by one.
+FORMAL_DIR = $(BUILD)/formal
+prove-survivors:
+	@mkdir -p $(FORMAL_DIR)
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/uplink_prove uplink.sby prove > $(abspath $(FORMAL_DIR))/uplink_prove.log 2>&1 \
+	  || { tail -20 $(FORMAL_DIR)/uplink_prove.log; exit 1; }
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/kstage_prove kstage.sby prove > $(abspath $(FORMAL_DIR))/kstage_prove.log 2>&1 \
+	  || { tail -20 $(FORMAL_DIR)/kstage_prove.log; exit 1; }
+	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/uplink_tight uplink.sby tight) > $(abspath $(FORMAL_DIR))/uplink_tight.log 2>&1
+	grep -q 'DONE (FAIL' $(FORMAL_DIR)/uplink_tight.log
+	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/kstage_close kstage.sby close) > $(abspath $(FORMAL_DIR))/kstage_close.log 2>&1
+	grep -q 'DONE (FAIL' $(FORMAL_DIR)/kstage_close.log
+	@echo "prove-survivors: both properties proved, and both tightened copies refused"
