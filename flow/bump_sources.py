@@ -54,8 +54,10 @@ def main():
 
     # Place the bumps
     # Each rail's bumps stand 50 um apart in both directions, over every second strap of the
-    # rail (straps of one net are 25 um apart). A pad feeds its strap at three points along it.
-    rows = [BUMP_PITCH / 2 + index * BUMP_PITCH for index in range(int(height // BUMP_PITCH))]
+    # rail (straps of one net are 25 um apart), in every row whose pad lies inside the die. A pad
+    # feeds its strap at three points along it.
+    rows = [BUMP_PITCH / 2 + index * BUMP_PITCH for index in range(int(height // BUMP_PITCH) + 1)]
+    rows = [row for row in rows if row + PAD_SIDE / 2 <= height]
     sources = {"VDD": [], "VSS": []}
     for net in ("VDD", "VSS"):
         pitch = straps[net][1] - straps[net][0]
