@@ -11,7 +11,7 @@ Instantiation
 
 .. code-block:: systemverilog
 
-   nlb_engine #(.NLB_COLUMNS(8)) u_nlb (
+   nlb_engine #(.NLB_COLUMNS(2)) u_nlb (
      .clk(core_clk), .rst_n(core_rst_n),
      .pclk(apb_clk), .presetn(apb_rst_n),
      .apb_sel(psel), .apb_enable(penable), .apb_write(pwrite), .apb_addr(paddr[11:0]),
