@@ -140,6 +140,23 @@ module = "tile_ctrl"
 text = ["default: state <= STATE_IDLE;"]
 reason = "the sequencer sends the tiles only OP_PROJECT, OP_BLOCK and OP_OUTPUT, so no command of another opcode reaches a tile inside the engine; the tile bench sends such commands in its credits run"
 
+# Coverage exclusions of the tile
+# Each point below is out of reach at NLB_COLUMNS = 2, the count that the levels are hardened at.
+[[coverage.exclude]]
+module = "tile_accumulate"
+text = ["assign next_word = walking ? walk_word : read_first_word;"]
+reason = "an entry walks into a second word only when it spans two 4-channel words; at two columns every base is even and every count is 2, so each entry lies in one word (reachable at 3, 5, 6, 7 and 8 columns)"
+
+[[coverage.exclude]]
+module = "tile_ctrl"
+text = ["return (remaining < 7'(COLUMNS)) ? 4'(remaining) : 4'(COLUMNS);"]
+reason = "group bases are multiples of the column count below 64 (32 for output), so at two columns at least two channels always remain (reachable at 3, 5, 6 and 7 columns)"
+
+[[coverage.exclude]]
+module = "tile_softmax"
+text = ["held_group <= grp_start ? grp_index : next_group;", "held_first_block <= grp_start ? grp_first_block : next_first_block;"]
+reason = "grp_start is a one-cycle pulse at the start of a score phase, and the phase's first row-0 score reaches the serializer exactly 16 cycles later through the array's fixed pipeline, so no score is loaded while the pulse is high"
+
 # Unread register-file inputs
 [[allow]]
 what = "unread_input"
