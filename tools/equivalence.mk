@@ -52,18 +52,18 @@ define check_equivalence
 	  test $$status -eq $(or $(6),0)
 endef
 
-.PHONY: eqcheck-tile eqcheck-engine test-eqcheck
+.PHONY: equivalence-tile equivalence-engine test-equivalence
 
-eqcheck-tile: $(TILE_DIR)/synth.v $(EQCHECK_TILE_NETLIST)
+equivalence-tile: $(TILE_DIR)/synth.v $(EQCHECK_TILE_NETLIST)
 	$(call check_equivalence,nlb_tile,$(EQCHECK_TILE_NETLIST),$(EQCHECK_TILE_RUN),$(EQCHECK_TILE_LIBS),,0)
 
-eqcheck-engine: $(ENGINE_DIR)/synth.v $(EQCHECK_ENGINE_NETLIST)
+equivalence-engine: $(ENGINE_DIR)/synth.v $(EQCHECK_ENGINE_NETLIST)
 	$(call check_equivalence,nlb_engine,$(EQCHECK_ENGINE_NETLIST),$(EQCHECK_ENGINE_RUN),$(EQCHECK_ENGINE_LIBS),nlb_tile,0)
 
 # Show that the check fails on a tile netlist whose up_valid buffer is turned into an inverter
 # Exit 1 is required, a difference found. A gate changed in front of a register can end as no
 # answer (exit 2), which the targets above refuse too but which shows nothing of the comparison.
-test-eqcheck: $(TILE_DIR)/synth.v $(EQCHECK_TILE_NETLIST)
+test-equivalence: $(TILE_DIR)/synth.v $(EQCHECK_TILE_NETLIST)
 	$(call check_equivalence,nlb_tile,$(EQCHECK_TILE_NETLIST),$(EQCHECK_CHANGED_RUN),$(EQCHECK_TILE_LIBS),,1, \
 	  --change-gate up_valid=INVx4_ASAP7_75t_R)
 	@echo "eqcheck: the changed gate is found"
