@@ -237,7 +237,7 @@ signoff: route-tile route-engine
 include flow/metrics.mk
 
 # Equivalence of each level's last netlist with its RTL
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # Scan shift and reset of each level's routed netlist
 include tools/netlist_sim.mk
@@ -261,9 +261,9 @@ ci-layout:
 	$(MAKE) route-engine
 	$(MAKE) check-router
 	$(MAKE) test-check-router
-	$(MAKE) eqcheck-tile
-	$(MAKE) eqcheck-engine
-	$(MAKE) test-eqcheck
+	$(MAKE) equivalence-tile
+	$(MAKE) equivalence-engine
+	$(MAKE) test-equivalence
 	$(MAKE) early-tile EARLY_OUT=$(BUILD)/ci/early SIGNOFF_JOBS=4
 	$(MAKE) early-engine EARLY_OUT=$(BUILD)/ci/early SIGNOFF_JOBS=4
 	$(MAKE) layout-checks-tile SIGNOFF_JOBS=4

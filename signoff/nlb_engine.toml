@@ -166,4 +166,4 @@ reason = "registers are selected by apb_addr[11:2] and every writable field lies
 # Divider registers that the RTL reader cannot pair
 [[retimed]]
 registers = ["u_reduce.u_div.*"]
-reason = "the RTL reader names bit 0 of the divider's exponent pipeline in lanes 2 and 3 by its flat index (step_exponent[6]) where the netlist keeps element and bit (step_exponent[1][0]), and result[31:16] find no partner, so the dependent sign registers read as different; the equivalence check of the routed engine with its RTL (make eqcheck-engine) proves the divider"
+reason = "the RTL reader names bit 0 of the divider's exponent pipeline in lanes 2 and 3 by its flat index (step_exponent[6]) where the netlist keeps element and bit (step_exponent[1][0]), and result[31:16] find no partner, so the dependent sign registers read as different; the equivalence check of the routed engine with its RTL (make equivalence-engine) proves the divider"
