@@ -108,7 +108,8 @@ Review of the plan
        the accumulator and Q SRAMs along the north edge. The specification derives the smallest
        cell area that fits.
      - Placed floorplan run of the tile, and the project's floorplan check
-     - passes (R03), with the north row upright and its pins east
+     - passes (R03), and again on the routed tile (R11), with the north row upright and its pins
+       east
    * - DR-10
      - The engine's IR share was out of reach with single feed points. One point per bump at
        50 um on M9 gave 2.7% at 1.6 W/mm2, and a tile reaches 1.4 to 1.6 W/mm2.
@@ -116,7 +117,8 @@ Review of the plan
      - The drop is split into 0.5% in the tile and 2.5% in the engine, and each bump is modelled
        as feed points along the M9 straps under its 16 um pad.
      - IR check of both levels in the sign-off run
-     - open until routing
+     - failed at first (R10: 0.88% tile, 2.57% engine); with the denser tile grid and the full
+       bump array, 0.30% in the tile and 1.29% in the engine (R11)
    * - DR-11
      - Testing the tile where it stands puts four tile netlists, about 320,000 cells, into every
        gate-level and power run, against about 110,000 per level.
@@ -124,7 +126,9 @@ Review of the plan
      - The tile has its own self-checking testbench driven from the reference model, with a
        workload run for power.
      - Tile testbench, gate-level and power runs in the tile's sign-off run
-     - bench passes; gate-level and power runs open until the sign-off run
+     - passes (R11): the tile's 11 bench runs pass on its synthesized and routed
+       netlists from three random seeds and from all ones, and its power is 67.02 mW at TT on
+       the workload run
    * - DR-12
      - SLVT flip-flops used up the reserve for the kit update. A 400 um multicast stage closed at
        +25 ps loses 12.8 ps at launch and 3.5 ps at capture when SLVT flip-flops are banned, and
@@ -132,7 +136,8 @@ Review of the plan
      - medium
      - Flip-flops, latches and clock buffers are LVT from the first synthesis.
      - Pre-ECO and post-ECO slack on the multicast stages in the run records
-     - open until routing
+     - pre-ECO passes (R11): worst setup 141.3 ps at SS, against the 25 ps kept; post-ECO open
+       until the kit update
 
 The reviewers checked and found sound the 4,096 cycles per key block at eight columns, the
 accumulator read-modify-write within one port, the SRAM capacities, the projection, weight and

@@ -305,10 +305,10 @@ pin. Each port register therefore sits within about 20 um of its pin.
 Floorplan
 ---------
 
-The figures below are estimates, fixed at RTL freeze from the placed cell area. The trial
-netlist at two columns has 18,248 um2 of placed tile cells, so its tile is 210.87 um square at
-61% and its engine 893.70 by 446.85 um (run R09). The arrangement below is unchanged at that
-size.
+The figures below are the estimates from which the floorplan was drawn. The routed levels at two
+columns (run R11) have a tile of 210.87 um square at 63.1% utilization and an engine of 895.32
+by 447.66 um at 51.3%, with channels of 10.31 to 10.53 um between the tiles. The arrangement
+below holds at that size, and the outlines are refitted from these die areas.
 
 **Tile.** The outline is square with a utilization of 63% (standard cells, taps and macros over
 the core area). About 10,500 um2 of cells after scan, clock tree and repair, together with
@@ -408,6 +408,14 @@ project's script, because the cluster's leakage budget sets that share. Flip-flo
 clock buffers are LVT from the first synthesis, so the SLVT share goes to combinational cells of
 critical paths. A kit update that bans SLVT flip-flops then costs no timing at the register ends
 of a path.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 27f8b2e, after the first full sign-off of both levels. Any later
+change to ``rtl/`` needs a reason from a report, a review or a failing test, and that reason is
+written in its commit and in the run record that shows the change.
 
 
 Kit update and ECO

@@ -1,10 +1,13 @@
 Runs
 ====
 
-Each run that decided something has a record below. Timing is at SS with 5% OCV and 30 ps
-setup uncertainty, with scan flip-flops and clock gates in, ideal clocks and no timing repair.
-Overflow and DRC count are empty until a level is routed. Pictures are made by
-``make record-images`` from the placed DEF of the run that the record names.
+Each run that decided something has a record below. Up to R09, timing is at SS with 5% OCV and
+30 ps setup uncertainty, with scan flip-flops and clock gates in, ideal clocks and no timing
+repair, and overflow and DRC count are empty until a level is routed. From R10 on, WNS is the
+worst setup slack and hold the worst hold slack over SS, TT and FF on the extracted wires, from
+sign-off where it ran them (R10's engine row gives the layout's final report), and overflow and
+DRC are the router's. Pictures are made by ``make record-images`` from the placed DEF of the
+run that the record names, and from R10 on from the final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +135,50 @@ Overflow and DRC count are empty until a level is routed. Pictures are made by
      -
      -
      -
+   * - R10
+     - 76855c1
+     - tile
+     - GDS, full sign-off
+     - 97,533
+     - +9.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 18,256
+   * - R10
+     - 76855c1
+     - engine
+     - GDS, sign-off but DRC
+     - 73,412
+     - +50.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     -
+   * - R11
+     - a1549cb
+     - tile
+     - GDS, full sign-off
+     - 97,619
+     - +4.5
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 18,270
+   * - R11
+     - 8e1696c
+     - engine
+     - GDS, full sign-off
+     - 74,671
+     - +59.1
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 11,468
 
 Records:
 
@@ -144,3 +191,6 @@ Records:
 * ``r07_mutants.rst``: the mutant checks, the RTL reader mismatch and the survivors.
 * ``r08_placed_within_target.rst``: both levels placed within the -48 ps target.
 * ``r09_ci_run.rst``: the CI run of the landing commit from a clean checkout.
+* ``r10_first_routed_pass.rst``: both levels routed to GDS, the first full sign-off and its misses.
+* ``r11_full_signoff.rst``: the drop, reset and configuration fixes and the full sign-off of both
+  levels.
