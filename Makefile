@@ -43,7 +43,7 @@ CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(P
 .PHONY: synth-tile synth-engine place-tile place-engine route-tile route-engine early-tile early-engine \
   record-images bump-sources pin-order check-floorplan test-check-floorplan check-ready-reset test-check-ready-reset test-model function-tile \
   function-engine four-state-tile four-state-engine ci ci-function ci-layout layout-checks-tile \
-  layout-checks-engine signoff prove-survivors lint test-lint FORCE
+  layout-checks-engine signoff project-checks views prove-survivors lint test-lint FORCE
 
 synth-tile: $(TILE_DIR)/synth.v
 synth-engine: $(ENGINE_DIR)/synth.v
@@ -262,18 +262,47 @@ layout-checks-tile: $(TILE_DIR)/final.gds
 layout-checks-engine: $(ENGINE_DIR)/final.gds
 	signoff run signoff/nlb_engine.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/nlb_engine.layout
 
-# Whole sign-off of both levels from a clean build, the tile first, since the engine reads its views,
-# and the project's own checks of the routed levels
-signoff: route-tile route-engine
-	signoff run signoff/nlb_tile.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/nlb_engine.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) check-router check-metrics-tile check-metrics-engine flat-timing multicast-slack
-	$(MAKE) scan-shift-tile scan-shift-engine netlist-x-tile netlist-x-engine
+# Layouts that the project's checks judge
+# CHECK_LAYOUTS=eco points every check at the ECO'd levels, with its results in folders of its own.
+ifeq ($(CHECK_LAYOUTS),eco)
+TILE_FINAL = $(TILE_ECO_DIR)/final
+ENGINE_FINAL = $(ENGINE_ECO_DIR)/final
+METRICS_ENGINE_ENV = $(ENGINE_ENV) BLOCKS=$(TILE_ECO_DIR)/nlb_tile
+METRICS_DIR = $(BUILD)/metrics_eco
+TILE_FINAL_NETLIST = $(TILE_ECO_DIR)/final.v
+ENGINE_FINAL_NETLIST = $(ENGINE_ECO_DIR)/final.v
+NETLIST_DIR = $(BUILD)/netlist_eco
+endif
+
+# Project checks of the routed levels, before and after the ECO
+PROJECT_CHECKS := check-metrics-tile check-metrics-engine flat-timing multicast-slack scan-shift-tile \
+  scan-shift-engine netlist-x-tile netlist-x-engine
+project-checks:
+	$(MAKE) check-router $(PROJECT_CHECKS)
+	$(MAKE) check-banned-eco check-router-eco
+	$(MAKE) $(PROJECT_CHECKS) CHECK_LAYOUTS=eco
+
+# Whole sign-off of every configuration from a clean build
+# The tile's runs come first, since the engine's levels check reads the tile's report of the
+# same stage. Each run is alone on the machine, because the engine's needs most of its memory.
+# RELEASE=1 applies the release bars to the ECO configurations.
+SIGNOFF_WHOLE_JOBS ?= 14
+RELEASE ?=
+signoff:
+	$(MAKE) route-tile route-engine
+	$(MAKE) eco-tile eco-engine
+	signoff run signoff/nlb_tile.toml -j $(SIGNOFF_WHOLE_JOBS)
+	signoff run signoff/nlb_engine.toml -j $(SIGNOFF_WHOLE_JOBS)
+	signoff run signoff/nlb_tile_eco.toml -j $(SIGNOFF_WHOLE_JOBS) $(if $(RELEASE),--release)
+	signoff run signoff/nlb_engine_eco.toml -j $(SIGNOFF_WHOLE_JOBS) $(if $(RELEASE),--release)
+	$(MAKE) project-checks
+	$(MAKE) views
 
 # Layout metrics, flat timing and multicast slack
 include flow/metrics.mk
 include flow/kit.mk
 include flow/eco.mk
+include flow/views.mk
 
 # Equivalence of each level's last netlist with its RTL
 include tools/equivalence.mk
@@ -332,6 +361,9 @@ ci-layout:
 	$(MAKE) check-router-eco
 	$(MAKE) equivalence-tile-eco
 	$(MAKE) equivalence-engine-eco
+	$(MAKE) $(PROJECT_CHECKS) CHECK_LAYOUTS=eco
+	$(MAKE) views
+	$(MAKE) test-views
 
 FORCE:
 

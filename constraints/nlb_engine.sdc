@@ -31,7 +31,10 @@ if {$mode eq "shift"} {
 }
 
 # Drive and load the ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view is written without the driver, which would otherwise count into every arc of the view.
+if {![info exists ::env(NLB_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [get_ports {in_ready out_data[*] out_valid}]
 set_load 10.0 [get_ports {apb_rdata[*] apb_ready apb_slverr apb_irq scan_out[*]}]
 

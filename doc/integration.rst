@@ -2,8 +2,10 @@ Aoudad-NLB integration notes
 ============================
 
 You place one ``nlb_engine`` in each compute cluster, with its south edge against the cluster's
-shared buffer. The engine is delivered as a hardened block with four placements of the hardened
-tile inside it. Its ports, registers and stream formats are given in Aoudad-NLB interface.
+shared buffer. The engine is delivered as a hardened block of 897.48 by 448.74 um on ASAP7, with
+four placements of the hardened tile ``nlb_tile`` inside it. Its ports, registers and stream
+formats are given in Aoudad-NLB interface. The views below are those of release 1.0, which is
+built on the updated kit (see Kit update and ECO).
 
 
 Instantiation
@@ -22,18 +24,112 @@ Instantiation
      .out_data(nlb_to_sb_data), .out_valid(nlb_to_sb_valid), .out_ready(nlb_to_sb_ready)
    );
 
-``NLB_COLUMNS`` must match the value the block was hardened with, which is given in the README. The
-hardened views carry no parameter.
+The block was hardened with ``NLB_COLUMNS`` = 2, and the hardened views carry no parameter.
 
 
-Clocks and resets
------------------
+Views
+-----
 
-``clk`` runs at up to 1.05 GHz and ``pclk`` at up to 100 MHz, with no phase relation between them.
+``make views`` builds the hand-off views of both levels from the databases after the kit-update
+ECO into ``build/views/``, one folder for each level. It runs the whole flow first if the
+databases are not built yet (``make signoff`` runs it last, see the README). The engine's views
+are the ones that the cluster integrates; the tile's are included for flat simulation and
+for timing the engine with the tiles' netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - Layout with every standard cell and, for the engine, the tile merged in. The SRAMs are
+       the kit's abstract fakeram macros, which have no layout, so their cells are empty.
+   * - ``LEVEL.lef``
+     - Abstract with the pins and the obstructions of every layer that the block uses.
+   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing views at SS (0.63 V, 100 C), TT and FF, each written in a session of its own on
+       the updated kit's Liberty and the extracted wires. They leave out the port drivers,
+       which the integrating level supplies.
+   * - ``LEVEL.v``
+     - Gate-level netlist after the ECO, with the scan chains stitched. The engine's netlist
+       instantiates ``nlb_tile`` four times, as ``u_tile_0`` to ``u_tile_3``.
+   * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Parasitics from the updated extraction rules. The kit's rules hold one process corner,
+       so the three files hold the same extraction under each corner's name.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode as sign-off reads them, written out on the routed layout with
+       the port budgets as plain delays.
+   * - ``nlb_engine_pins_south.txt``
+     - South pin order of the engine, a committed file (``flow/engine_pins_south.txt``,
+       written by ``make pin-order`` from ``flow/engine_pins.py``).
+   * - ``MANIFEST``
+     - Size and SHA-256 of every file. ``make views`` refuses a folder with a view missing,
+       empty or naming another cell.
+
+The Liberty views hold the SRAMs' typical-only timing inside the block's arcs, so arcs through an
+SRAM are estimates, derated as in the block's own sign-off.
+
+
+Pins
+----
+
+The south edge carries the shared buffer's ports in the order of the pin order file, with
+``in_data[0]`` at the west corner rising east:
+
+``in_data[0]`` ... ``in_data[511]``, ``in_valid``, ``in_ready``, ``out_data[0]`` ...
+``out_data[511]``, ``out_valid``, ``out_ready``
+
+That is 1,028 pins on M5 at a pitch of 0.72 um, starting 14.9 um from the west corner. The north
+edge carries the other 236 signal pins on M5: ``clk`` and ``pclk`` near its middle, ``rst_n``,
+``presetn``, the APB ports, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``. The east and
+west edges carry no pins. Routing inside the block uses M1 to M7, so you can route over it only
+on M8 and M9 where the grid leaves room.
+
+Inside the engine, each tile has its stream ports on its south edge (464 pins) and its clock,
+scan and supply pins on its north edge.
+
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Mode
+     - Clock
+     - Period
+     - Ports and budgets
+   * - ``func``
+     - ``core_clk`` on ``clk``
+     - 0.952 ns (1.05 GHz at SS)
+     - ``in_*`` 380 ps of outside input delay, ``out_*`` 400 ps of outside output delay, each
+       with a BUFx4 driver and 4 fF of load. Uncertainty 30 ps for setup, 8 ps for hold.
+   * - ``func``
+     - ``apb_clk`` on ``pclk``
+     - 10 ns (100 MHz)
+     - ``apb_*`` 5 ns each way, 10 fF of load. Asynchronous to ``core_clk``.
+   * - ``shift``
+     - both
+     - 10 ns
+     - ``scan_*`` 2 ns each way, 10 fF of load. The stream and APB ports keep their functional
+       budgets in nanoseconds.
+
+The budgets count from the mean clock arrival at the block's registers, so the shared buffer
+must launch and capture the stream signals in registers next to the edge. The block's clock
+insertion delay is part of its Liberty view. The two clocks have no phase relation, and every
+crossing between them goes through the block's own synchronizers.
+
+
+Resets
+------
+
 You can assert ``rst_n`` and ``presetn`` at any time and independently, and release them without
-regard to the clock. Keep each clock running while its reset is low, because the logic resets
-synchronously behind the synchronizers. A reset must be low for at least one rising edge of its
-clock.
+regard to the clock. Each passes through a two-stage synchronizer in its own domain, so keep each
+clock running while its reset is low: the logic resets behind the synchronizer. A reset must be
+low for at least one rising edge of its clock. ``in_ready`` and ``apb_ready`` come from
+flip-flops without an asynchronous clear, so neither has a path from a raw reset.
 
 To program a job, you write JOB and COUNT, write 1 to CTRL.START, and wait for STATUS.DONE or
 STATUS.ABORTED (or ``apb_irq`` with CTRL.IRQ_EN set). Before the first START after an APB reset,
@@ -42,43 +138,109 @@ in the shared buffer, because the next job takes the next beats offered. Load th
 the first project or attend job, and again after a load weights job that was cut short.
 
 
-Scan
-----
+Scan and test mode
+------------------
 
 In shift mode you hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 10 ns. There are
-72 chains: chains 0 to 7 at the engine level (chain 7 on ``apb_clk``) and chains ``8+16t`` to
-``23+16t`` in tile t. ``test_mode`` also bypasses the synchronizing stages of both reset
-synchronizers, so ``rst_n`` and ``presetn`` reach their domains through one flip-flop during test.
-In functional mode hold ``scan_en`` and ``test_mode`` at 0. Change either only while both clocks
-are stopped, and at least 10 ns before the next clock edge, because their spread over the die is
-bounded only by that time.
+72 chains on ``scan_in[71:0]`` and ``scan_out[71:0]``: chains 0 to 7 at the engine level (chain 7
+on ``apb_clk``) and chains ``8+16t`` to ``23+16t`` in tile t. The scan flip-flops have an inverting
+output, so a chain inverts its data once for each of them. The chain order that
+``make scan-shift-engine`` writes (``chains.txt`` under ``build/netlist_eco/nlb_engine/`` for the
+delivered netlist) gives each chain's flip-flops in shift order and the count of inversions. ``test_mode`` also bypasses the synchronizing stages of
+both reset synchronizers, so ``rst_n`` and ``presetn`` reach their domains through one flip-flop
+during test. In functional mode hold ``scan_en`` and ``test_mode`` at 0. Change either only while
+both clocks are stopped, and at least 10 ns before the next clock edge, because their spread over
+the die is bounded only by that time.
 
 
-Pins
-----
-
-The south edge carries the shared buffer's ports in its own order, with ``in_data[0]`` at the west
-corner rising east:
-
-``in_data[0]`` ... ``in_data[511]``, ``in_valid``, ``in_ready``, ``out_data[0]`` ...
-``out_data[511]``, ``out_valid``, ``out_ready``
-
-That is 1,028 pins at a pitch of 0.72 um on M5, starting 14.9 um from the west corner. The inputs
-have 380 ps of outside input delay and the outputs 400 ps of outside output delay, so the shared
-buffer must launch and capture these signals in registers next to the edge. The north edge
-carries ``clk`` and ``pclk`` near its middle, the resets, the APB ports and the scan ports. The APB
-ports allow 5 ns of outside delay each way.
-
-Power comes from the M8 and M9 grid, fed from bumps on a 50 um pitch. The engine's static drop is
-at most 2.5% of the supply, and the tiles add at most 0.5%. Routing inside the block uses M1 to
-M7, so you can route over it only on M8 and M9 where the grid leaves room.
-
-
-Views
+Power
 -----
 
-The Makefile builds the hand-off views of the engine from a clean checkout: GDS, LEF, Liberty for
-each sign-off corner, the gate-level netlist, SPEF and the SDC for each mode. The SDC covers the
-two clocks as asynchronous groups, the port delays above, and the shift mode with ``scan_en`` and
-``test_mode`` at 1. The Liberty views include the SRAMs' typical-only timing, so their SRAM arcs
-are estimates.
+The block has one supply, ``VDD`` at 0.7 V nominal (0.63 V at SS), and ground ``VSS``. Both are
+M9 pins, the straps of the block's grid, which runs from M1 rails up to M9. The grid is fed from
+bumps of 16 um on a 50 um pitch in both directions for each rail: 162 ``VDD`` bumps at
+x = 15.68 + 50i um and 162 ``VSS`` bumps at x = 6.08 + 50i um (i = 0 to 17), each at
+y = 25 + 50j um (j = 0 to 8), measured from the block's lower left corner. The positions are
+also in ``signoff/nlb_engine.bumps.toml``, which sign-off reads.
+
+The static drop budget is 3% of the supply: 2.5% for the engine level and 0.5% for each tile.
+Sign-off measured, with the bumps above as the only sources:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Before the ECO (R12)
+     - After the ECO (R14, R15)
+   * - Engine, worse rail
+     - 1.35% (VSS)
+     - see the README
+   * - Tile, worse rail
+     - 0.26% (VDD)
+     - 0.26% (VDD)
+
+Power at TT on the workload run is 329 mW for the engine with its four tiles before the ECO
+(R12), of which each tile takes 67 mW. These figures count each SRAM at a fixed estimate, since
+the SRAM views have no power data:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - SRAM
+     - Count
+     - Estimate per macro
+     - Total
+   * - ``fakeram_256x128`` in each tile
+     - 24 (6 a tile)
+     - 2.5 mW
+     - 60 mW
+   * - ``fakeram_256x64`` in each tile
+     - 4 (1 a tile)
+     - 1.5 mW
+     - 6 mW
+   * - ``fakeram7_256x256`` at the engine level
+     - 4
+     - 4.0 mW
+     - 16 mW
+   * - ``fakeram_256x128`` at the engine level
+     - 2
+     - 2.5 mW
+     - 5 mW
+
+
+Kit update and ECO
+------------------
+
+The delivered block is built on the updated ASAP7 kit, which bans 63 cells: every SLVT flip-flop,
+latch and integrated clock gate, and the smallest drive of each XOR, XNOR, AOI and OAI cell that
+comes in several drives, in the L, R and SL flavours. It also raises wire capacitance by 10% on M1
+to M3 and by 6% on M4 to M7. No RTL or constraint changed. The signed-off layout of each level was
+taken through a scripted ECO, tile first:
+
+* every banned instance was replaced by an allowed cell of the same function (29,480 in each
+  tile, 13,339 at the engine level), SLVT sequential cells by their LVT twins and smallest drives
+  by the next drive up;
+* timing was repaired at SS and FF on the raised extraction with resized cells and added buffers
+  (408 buffers and 176 resized cells in the tile, 200 and 51 at the engine level), with
+  incremental placement and routing.
+
+Outlines, pins, pin order, SRAM and tile positions, and the clock trees were kept. Each ECO'd
+netlist is proved equal to the RTL with scan held off. The edits are listed in
+``eco/nlb_tile.patch`` and ``eco/nlb_engine.patch``, and ``eco/README.rst`` describes them.
+
+
+What is not signed off
+----------------------
+
+* The SRAMs are the kit's abstract fakeram macros: no layout, typical timing only, and a fixed
+  power estimate. Paths, drop and power through them are estimates, and the GDS holds empty
+  cells in their place.
+* DRC in sign-off runs on sampled windows of the layout, not the whole die. LVS is not run.
+* Equivalence is proved with scan held off. Shift mode, the reset bypass in test mode and the
+  clock crossings rest on sign-off's timing and crossings checks and on a zero-delay shift
+  simulation of every chain.
+* Static drop only; no dynamic drop or electromigration figure is given, since the kit has no
+  current limits.
+* No antenna check: the kit has no antenna rules.

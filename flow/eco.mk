@@ -93,3 +93,12 @@ check-banned-eco: $(TILE_ECO_DIR)/final.v $(ENGINE_ECO_DIR)/final.v
 check-router-eco: $(TILE_ECO_DIR)/final.def $(ENGINE_ECO_DIR)/final.def
 	python3 flow/metrics.py router --level nlb_tile_eco $(TILE_ECO_DIR)/final_router.log $(TILE_ECO_DIR)/final_drc.rpt \
 	  --level nlb_engine_eco $(ENGINE_ECO_DIR)/final_router.log $(ENGINE_ECO_DIR)/final_drc.rpt --pending $(PENDING)
+
+# Pictures of the ECO'd levels for the run records
+.PHONY: record-images-eco
+record-images-eco: $(TILE_ECO_DIR)/final.def $(ENGINE_ECO_DIR)/final.def
+	@mkdir -p runs/images
+	$(TILE_ECO_ENV) STAGE=final IMAGE=runs/images/nlb_tile_eco.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/image.tcl > $(TILE_ECO_DIR)/image.log 2>&1
+	$(ENGINE_ECO_ENV) STAGE=final IMAGE=runs/images/nlb_engine_eco.png QT_QPA_PLATFORM=offscreen \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/image.tcl > $(ENGINE_ECO_DIR)/image.log 2>&1

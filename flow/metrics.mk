@@ -12,6 +12,12 @@ ENGINE_FINAL ?= $(ENGINE_DIR)/final
 TILE_PARASITICS ?= $(TILE_FINAL).spef
 ENGINE_PARASITICS ?= $(ENGINE_FINAL).spef
 
+# Tile views that the engine's measurements read
+# After the ECO the engine reads the ECO'd tile's views. Both sets read the installed Liberty:
+# the update only takes cells out of it, and the banned-cell check shows that none of those
+# remains.
+METRICS_ENGINE_ENV ?= $(ENGINE_ENV)
+
 # Clocks of the flat timing and the multicast slack
 # A layout without a clock tree can be timed with ideal clocks, which leaves the port skew
 # unmeasured and failed.
@@ -43,9 +49,9 @@ check-metrics-engine:
 	@mkdir -p $(METRICS_DIR)
 	$(call metrics_session,$(TILE_ENV),$(TILE_FINAL),$(TILE_PARASITICS),SS,$(METRICS_DIR)/nlb_tile_ss.rpt)
 	$(call metrics_session,$(TILE_ENV),$(TILE_FINAL),$(TILE_PARASITICS),FF,$(METRICS_DIR)/nlb_tile_ff.rpt)
-	$(call final_floorplan,$(ENGINE_ENV),$(ENGINE_FINAL),$(METRICS_DIR)/nlb_engine_floorplan.log)
-	$(call metrics_session,$(ENGINE_ENV),$(ENGINE_FINAL),$(ENGINE_PARASITICS),SS,$(METRICS_DIR)/nlb_engine_ss.rpt)
-	$(call metrics_session,$(ENGINE_ENV),$(ENGINE_FINAL),$(ENGINE_PARASITICS),FF,$(METRICS_DIR)/nlb_engine_ff.rpt)
+	$(call final_floorplan,$(METRICS_ENGINE_ENV),$(ENGINE_FINAL),$(METRICS_DIR)/nlb_engine_floorplan.log)
+	$(call metrics_session,$(METRICS_ENGINE_ENV),$(ENGINE_FINAL),$(ENGINE_PARASITICS),SS,$(METRICS_DIR)/nlb_engine_ss.rpt)
+	$(call metrics_session,$(METRICS_ENGINE_ENV),$(ENGINE_FINAL),$(ENGINE_PARASITICS),FF,$(METRICS_DIR)/nlb_engine_ff.rpt)
 	python3 flow/metrics.py check nlb_engine --floorplan $(METRICS_DIR)/nlb_engine_floorplan.log \
 	  --report $(METRICS_DIR)/nlb_engine_ss.rpt --report $(METRICS_DIR)/nlb_engine_ff.rpt \
 	  --tile-report $(METRICS_DIR)/nlb_tile_ss.rpt --tile-report $(METRICS_DIR)/nlb_tile_ff.rpt --pending $(PENDING)
@@ -71,7 +77,7 @@ flat-timing:
 
 # Slack of the downlink stage under each tile, as a table for the run records
 # $(call multicast_session,CORNER,corner)
-multicast_session = $(ENGINE_ENV) CORNER=$(1) CLOCKS=$(METRICS_CLOCKS) LAYOUT=$(ENGINE_FINAL).odb \
+multicast_session = $(METRICS_ENGINE_ENV) CORNER=$(1) CLOCKS=$(METRICS_CLOCKS) LAYOUT=$(ENGINE_FINAL).odb \
   PARASITICS=$(ENGINE_PARASITICS) REPORT=$(METRICS_DIR)/multicast_$(2).rpt \
   $(call layout_script,flow/multicast_slack.tcl) > $(METRICS_DIR)/multicast_$(2).log 2>&1 \
   || { tail -20 $(METRICS_DIR)/multicast_$(2).log; exit 1; }

@@ -3,7 +3,7 @@
 BUILD ?= build
 TILE_FINAL_NETLIST ?= $(BUILD)/nlb_tile/final.v
 ENGINE_FINAL_NETLIST ?= $(BUILD)/nlb_engine/final.v
-NETLIST_DIR = $(BUILD)/netlist
+NETLIST_DIR ?= $(BUILD)/netlist
 CELL_MODELS = $(NETLIST_DIR)/asap7_cells.v
 TILE_SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 ENGINE_SRAM_MODELS := tb/models/fakeram7_256x256.sv $(TILE_SRAM_MODELS)
