@@ -385,7 +385,15 @@ prove-survivors:
 	  || { tail -20 $(FORMAL_DIR)/heldpos_prove.log; exit 1; }
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/token_prove token.sby prove > $(abspath $(FORMAL_DIR))/token_prove.log 2>&1 \
 	  || { tail -20 $(FORMAL_DIR)/token_prove.log; exit 1; }
-	@echo "prove-survivors: six properties proved"
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/factor_prove factor.sby prove > $(abspath $(FORMAL_DIR))/factor_prove.log 2>&1 \
+	  || { tail -20 $(FORMAL_DIR)/factor_prove.log; exit 1; }
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/step_prove step.sby prove > $(abspath $(FORMAL_DIR))/step_prove.log 2>&1 \
+	  || { tail -20 $(FORMAL_DIR)/step_prove.log; exit 1; }
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/sums_prove sums.sby prove > $(abspath $(FORMAL_DIR))/sums_prove.log 2>&1 \
+	  || { tail -20 $(FORMAL_DIR)/sums_prove.log; exit 1; }
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/division_prove division.sby prove > $(abspath $(FORMAL_DIR))/division_prove.log 2>&1 \
+	  || { tail -20 $(FORMAL_DIR)/division_prove.log; exit 1; }
+	@echo "prove-survivors: ten properties proved"
 	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/uplink_tight uplink.sby tight) > $(abspath $(FORMAL_DIR))/uplink_tight.log 2>&1
 	grep -q 'DONE (FAIL' $(FORMAL_DIR)/uplink_tight.log
 	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/kstage_close kstage.sby close) > $(abspath $(FORMAL_DIR))/kstage_close.log 2>&1
@@ -398,4 +406,12 @@ prove-survivors:
 	grep -q 'DONE (FAIL' $(FORMAL_DIR)/heldpos_late.log
 	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/token_one_more token.sby one_more) > $(abspath $(FORMAL_DIR))/token_one_more.log 2>&1
 	grep -q 'DONE (FAIL' $(FORMAL_DIR)/token_one_more.log
-	@echo "prove-survivors: six properties proved, and their six tightened or loosened copies refused"
+	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/factor_one_binade factor.sby one_binade) > $(abspath $(FORMAL_DIR))/factor_one_binade.log 2>&1
+	grep -q 'DONE (FAIL' $(FORMAL_DIR)/factor_one_binade.log
+	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/step_wide step.sby wide) > $(abspath $(FORMAL_DIR))/step_wide.log 2>&1
+	grep -q 'DONE (FAIL' $(FORMAL_DIR)/step_wide.log
+	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/sums_close sums.sby close) > $(abspath $(FORMAL_DIR))/sums_close.log 2>&1
+	grep -q 'DONE (FAIL' $(FORMAL_DIR)/sums_close.log
+	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/division_high division.sby high) > $(abspath $(FORMAL_DIR))/division_high.log 2>&1
+	grep -q 'DONE (FAIL' $(FORMAL_DIR)/division_high.log
+	@echo "prove-survivors: ten properties proved, and their ten tightened or loosened copies refused"
