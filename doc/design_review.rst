@@ -136,8 +136,9 @@ Review of the plan
      - medium
      - Flip-flops, latches and clock buffers are LVT from the first synthesis.
      - Pre-ECO and post-ECO slack on the multicast stages in the run records
-     - pre-ECO passes (R11): worst setup 141.3 ps at SS, against the 25 ps kept; post-ECO open
-       until the kit update
+     - passes: worst setup 141.3 ps at SS before the ECO (R11) and 106.9 ps at the closure
+       (R12), against the 25 ps kept; 62.1 ps after the kit-update ECO (R15), with hold 50.3 ps
+       at SS and 20.4 ps at FF
 
 The reviewers checked and found sound the 4,096 cycles per key block at eight columns, the
 accumulator read-modify-write within one port, the SRAM capacities, the projection, weight and
@@ -246,8 +247,9 @@ Four were shown with a failing case.
      - A proof for tile 21 and 22 and engine 100 and 105 (104 before), and an output latency
        bound in the interface, checked by the engine's workload run, for engine 108 (107
        before). The old engine 109 is not in the new draw.
-     - ``make prove-survivors``, engine workload run, run R12
-     - done except engine 13, whose third lemma did not finish
+     - ``make prove-survivors``, engine workload run, runs R12 and R15
+     - done; engine 13 changes no engine output, which four proofs show step by step (factor,
+       rescale step, one reduction adder, division) and an argument in R15 chains
    * - CI not seen to pass from a clean clone
      - The whole CI run had not been seen to pass from a fresh clone with an empty HOME, alone
        on the machine, so a step that depends on the working checkout could go unseen.
@@ -261,5 +263,5 @@ Four were shown with a failing case.
      - medium
      - The engine's hold repair keeps 15 ps before routing and 12 ps after it, and the ECO's
        repair keeps 12 ps at the engine.
-     - Run R12 (+11.8 ps at FF)
-     - fixed; the figure after the ECO is not yet signed off
+     - Runs R12 (+11.8 ps at FF) and R15 (+12.9 ps at FF after the ECO)
+     - fixed

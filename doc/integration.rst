@@ -68,7 +68,9 @@ for timing the engine with the tiles' netlists.
        empty or naming another cell.
 
 The Liberty views hold the SRAMs' typical-only timing inside the block's arcs, so arcs through an
-SRAM are estimates, derated as in the block's own sign-off.
+SRAM are estimates, derated as in the block's own sign-off. The timing views leave out the
+block's exceptions that name an endpoint (the hold false paths between the two clocks), so they
+can be tighter than the block's own sign-off.
 
 
 Pins
@@ -174,15 +176,15 @@ Sign-off measured, with the bumps above as the only sources:
      - Before the ECO (R12)
      - After the ECO (R14, R15)
    * - Engine, worse rail
-     - 1.35% (VSS)
-     - see the README
+     - 1.34% (VSS)
+     - 1.36% (VSS)
    * - Tile, worse rail
      - 0.26% (VDD)
      - 0.26% (VDD)
 
-Power at TT on the workload run is 329 mW for the engine with its four tiles before the ECO
-(R12), of which each tile takes 67 mW. These figures count each SRAM at a fixed estimate, since
-the SRAM views have no power data:
+Power at TT on the workload run is 333 mW for the engine with its four tiles after the ECO
+(R15; 329 mW before it, R12), of which each tile takes 68 mW (R14). These figures count each
+SRAM at a fixed estimate, since the SRAM views have no power data:
 
 .. list-table::
    :header-rows: 1

@@ -102,3 +102,5 @@ record-images-eco: $(TILE_ECO_DIR)/final.def $(ENGINE_ECO_DIR)/final.def
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/image.tcl > $(TILE_ECO_DIR)/image.log 2>&1
 	$(ENGINE_ECO_ENV) STAGE=final IMAGE=runs/images/nlb_engine_eco.png QT_QPA_PLATFORM=offscreen \
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/image.tcl > $(ENGINE_ECO_DIR)/image.log 2>&1
+	$(ENGINE_ECO_ENV) STAGE=final IMAGE=runs/images/nlb_engine_small.png IMAGE_WIDTH=440 QT_QPA_PLATFORM=offscreen \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/image.tcl > $(ENGINE_ECO_DIR)/image_small.log 2>&1

@@ -256,6 +256,28 @@ run that the record names, and from R10 on from the final DEF.
      - 0
      - 0
      - 11,711
+   * - R14
+     - 4de6d2f
+     - tile, ECO
+     - full sign-off, updated kit
+     - 98,540
+     - +3.5
+     - 0
+     - +9.9
+     - 7 cells
+     - 0
+     - 18,484
+   * - R15
+     - 6cafecb
+     - engine, ECO
+     - full sign-off, updated kit
+     - 75,962
+     - +16.9
+     - 0
+     - +12.9
+     - 9 cells
+     - 0
+     - 11,711
 
 Records:
 
@@ -276,3 +298,5 @@ Records:
 * ``r13_ci_clean_clone.rst``: CI from a clean clone with an empty HOME, alone on the machine, and
   the byte-for-byte rebuild of R12's layouts.
 * ``r14_eco_first_rounds.rst``: the kit update and the first ECO rounds of both levels.
+* ``r15_engine_eco_signoff.rst``: the sign-off of the ECO'd engine, the project's checks and the
+  multicast slack after the ECO, the hand-off views and the proofs behind engine mutant 13.
