@@ -130,13 +130,17 @@ def main():
     shutil.rmtree(hints, ignore_errors=True)
     shutil.copytree(os.path.realpath(args.hints), hints)
 
-    # Let an x of the reference take any value where the RTL leaves one
+    # Hold the netlist to every value of an x of the reference
+    # The RTL leaves x only in multiplexer defaults that no select reaches and in index reads
+    # that stay in range, so the netlist must agree whatever an x holds. Under dont_care an x
+    # that a state reaches would pass as any value, and a fault behind it with it.
     findings = read_findings(os.path.join(inputs, "reference.findings"))
     if "stop" in findings:
         fail(f"the reference was not written: {findings['stop'][0]}")
-    open_values = [kind for kind in ("x", "undriven", "full_case", "parallel_case") if kind in findings]
-    golden_x = "dont_care" if open_values else "free"
-    say(f"{top}: golden_x {golden_x} ({', '.join(open_values) or 'no open values'} in the reference)")
+    open_values = [f"{kind} {place}".strip() for kind in ("x", "z", "undriven", "full_case", "parallel_case")
+                   for place in findings.get(kind, [])]
+    golden_x = "free"
+    say(f"{top}: golden_x {golden_x}, open values in the reference: {'; '.join(open_values) or 'none'}")
 
     # Write the job
     clocks = [clock["port"] for clock in design["clocks"]]

@@ -31,15 +31,16 @@ EQCHECK_ENGINE_LIBS = $(call eqcheck_libs,$(ENGINE_MACROS)) $(TILE_LIB)
 
 # Check one level's netlist against its RTL with scan held off
 # The inputs go one folder below the run folder, because eqcheck refuses inputs in its own
-# folder. The check passes on the expected exit alone, 0 unless given.
-# $(call check_equivalence,LEVEL,NETLIST,RUN_DIR,LIBS,BLACK_BOXES,EXPECTED_EXIT,JOB_OPTIONS)
+# folder. The check passes on the expected exit alone, 0 unless given. RTL_FILES replaces the
+# level's own sources.
+# $(call check_equivalence,LEVEL,NETLIST,RUN_DIR,LIBS,BLACK_BOXES,EXPECTED_EXIT,JOB_OPTIONS,RTL_FILES)
 define check_equivalence
 	@case "$(3)" in /*/eqcheck*) ;; *) echo "eqcheck: $(1) has no real run folder ($(3))"; exit 1;; esac
 	rm -rf $(3) && mkdir -p $(3)/in
 	@echo "eqcheck: $(1) reference from the RTL, scan_out removed"
 	gatesyn ref --top $(1) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) \
 	  --remove-port scan_out -o $(3)/in/reference.v --findings $(3)/in/reference.findings \
-	  $(shell python3 flow/rtl_files.py designs/$(1).json) > $(3)/reference.log 2>&1 \
+	  $(or $(8),$(shell python3 flow/rtl_files.py designs/$(1).json)) > $(3)/reference.log 2>&1 \
 	  || { tail -20 $(3)/reference.log; exit 1; }
 	python3 tools/eqcheck_job.py --design designs/$(1).json --run $(3) --netlist $(2) \
 	  --hints $(BUILD)/$(1)/eqcheck_hints $(addprefix --lib ,$(4)) \
@@ -52,7 +53,7 @@ define check_equivalence
 	  test $$status -eq $(or $(6),0)
 endef
 
-.PHONY: equivalence-tile equivalence-engine test-equivalence
+.PHONY: equivalence-tile equivalence-engine test-equivalence test-equivalence-x
 
 equivalence-tile: $(TILE_DIR)/synth.v $(EQCHECK_TILE_NETLIST)
 	$(call check_equivalence,nlb_tile,$(EQCHECK_TILE_NETLIST),$(EQCHECK_TILE_RUN),$(EQCHECK_TILE_LIBS),,0)
@@ -67,6 +68,26 @@ test-equivalence: $(TILE_DIR)/synth.v $(EQCHECK_TILE_NETLIST)
 	$(call check_equivalence,nlb_tile,$(EQCHECK_TILE_NETLIST),$(EQCHECK_CHANGED_RUN),$(EQCHECK_TILE_LIBS),,1, \
 	  --change-gate up_valid=INVx4_ASAP7_75t_R)
 	@echo "eqcheck: the changed gate is found"
+	$(MAKE) test-equivalence-x
+
+# Show that an x of the RTL which a state reaches is not passed
+# A copy of the register file drives apb_ready to x during the APB reset, where the netlist
+# drives 0. golden_x dont_care passes this copy (exit 0 in 9 s). Under free eqcheck gives no
+# answer for a difference that rests on an x of the reference, so exit 2 with the reason
+# golden-x is required, after about 8 minutes.
+EQCHECK_OPEN_X_RUN = $(realpath $(ENGINE_DIR))/eqcheck_open_x
+EQCHECK_OPEN_X_RTL = $(subst rtl/nlb_regs.sv,$(ENGINE_DIR)/open_x/nlb_regs.sv,$(ENGINE_RTL))
+
+test-equivalence-x: $(ENGINE_DIR)/synth.v $(EQCHECK_ENGINE_NETLIST)
+	@mkdir -p $(ENGINE_DIR)/open_x
+	sed "s/assign apb_ready = ready_q & presetn;/assign apb_ready = presetn ? ready_q : 1'bx;/" rtl/nlb_regs.sv \
+	  > $(ENGINE_DIR)/open_x/nlb_regs.sv
+	grep -q "apb_ready = presetn ? ready_q : 1'bx;" $(ENGINE_DIR)/open_x/nlb_regs.sv
+	$(call check_equivalence,nlb_engine,$(EQCHECK_ENGINE_NETLIST),$(EQCHECK_OPEN_X_RUN),$(EQCHECK_ENGINE_LIBS),nlb_tile,2,, \
+	  $(EQCHECK_OPEN_X_RTL))
+	python3 -c 'import json, sys; codes = [reason["code"] for reason in json.load(open(sys.argv[1]))["reasons"]]; \
+	  print("eqcheck: reasons", *codes); sys.exit("golden-x" not in codes)' $(EQCHECK_OPEN_X_RUN)/report.json
+	@echo "eqcheck: the x left open in the RTL is not passed"
 
 # Equivalence of the netlists after the kit-update ECO
 # The updated kit's views stand in for the installed ones, and the engine compares the ECO'd
