@@ -238,7 +238,8 @@ Four were shown with a failing case.
        position returns to 0 after the last column (commit f4ef1fb). Benches, coverage,
        mutants and equivalence ran again on the changed RTL.
      - ``make lint`` and ``test-lint``, run R12
-     - fixed; the equivalence reference still reports other x values (R12)
+     - fixed; the x values left in the equivalence reference reach no register, and the check
+       now holds the netlist to every value of them (R15)
    * - Mutant survivors resting on an argument
      - Tile mutants 21 and 22 and engine mutants 13, 100, 104 and 109 survived with reasons
        that were argued, not shown. Engine mutant 107 delays the Y beats from 82,550 to 82,865

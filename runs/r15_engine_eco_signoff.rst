@@ -154,6 +154,25 @@ equal, and y and z are equal. The bounds come from the interface's numerics (wei
 or between 2^-18 and 2^25, P sums up to 2^14, row sums of at least 256, at most 256 key blocks),
 which the benches check bit for bit against the model but no proof holds on the array.
 
+Equivalence with the x values held
+----------------------------------
+
+The references of both levels still report x values: four multiplexer defaults in the tile
+(around ``u_softmax.send_active`` and ``send_row``, ``u_ctrl.send_mode`` and ``send_release``)
+and thirteen in the engine (``u_regs``, ``u_status_cdc``, ``u_seq`` and ``u_egress``), each the
+default of a register written in some branches and held in the rest, and at the tile a
+finding on the read ``p_buffer[p_rd_bank][p_rd_row][{p_rd_chunk, 3'(i)}]``, whose index parts
+fit their dimensions exactly. A SAT proof on the references cut at every register and macro,
+with each x made a free value, showed that no register input, macro pin or output can differ,
+and that no two selects of any of these multiplexers are ever 1 together; routing the same
+multiplexer outputs to a port made it fail. The proof scripts are not in the repository.
+
+The equivalence check now holds the netlist to every value of an x (commit ad168f6). The routed
+and the ECO'd netlists of both levels pass with exit 0 (tile 18 s, engine 10 s). A copy of the
+register file whose ``apb_ready`` is x during the APB reset passed under the old treatment in
+9 s, and is now refused (no answer, reason ``golden-x``, 504 s), which ``make
+test-equivalence-x`` requires.
+
 What failed or went unchecked
 -----------------------------
 
@@ -165,4 +184,5 @@ What failed or went unchecked
 * DRC ran on sampled windows only, as sign-off draws them.
 * The difference of 14.5 ps between the flat run's setup slack and sign-off's at the engine was
   not traced.
-* The equivalence check's reference still holds open x values, which are not traced in this run.
+* The proof that the reference's x values reach no register was run once with scripts kept
+  outside the repository; CI holds the stricter check and its refused copy instead.
