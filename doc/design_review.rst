@@ -256,8 +256,9 @@ Four were shown with a failing case.
        on the machine, so a step that depends on the working checkout could go unseen.
      - medium
      - One such run, with its duration and peak memory recorded.
-     - Run R13
-     - see R13
+     - Runs R13 and R17
+     - done; passed in 1 h 04 min with at most 25.2 GB in use (R13), and with the checks after
+       the ECO and the views added in 1 h 17 min with at most 23.2 GiB in use (R17)
    * - Thin engine hold slack
      - The engine's worst hold slack at FF was +1.7 ps on an ``in_data`` input. The kit update
        raises wire capacitance, and the ECO's changed wires could take it negative.
