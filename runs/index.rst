@@ -278,6 +278,39 @@ run that the record names, and from R10 on from the final DEF.
      - 9 cells
      - 0
      - 11,711
+   * - R16
+     - cfa5de0
+     - all four
+     - ``make signoff RELEASE=1`` from a clean clone, 3 h 11 min
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - 0
+     - as R12, R14, R15
+   * - R17
+     - cfa5de0
+     - both, CI
+     - CI from a clean clone with the checks after the ECO, 1 h 17 min
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - 0
+     - 0
+     - as R12, R14, R15
+   * - R18
+     - cfa5de0
+     - both, ECO
+     - release bars from a clean clone
+     - 98,540 and 75,962
+     - +3.5, +16.9
+     - 0
+     - +9.9, +12.9
+     - as R14, R15
+     - 0
+     - as R14, R15
 
 Records:
 
@@ -300,3 +333,9 @@ Records:
 * ``r14_eco_first_rounds.rst``: the kit update and the first ECO rounds of both levels.
 * ``r15_engine_eco_signoff.rst``: the sign-off of the ECO'd engine, the project's checks and the
   multicast slack after the ECO, the hand-off views and the proofs behind engine mutant 13.
+* ``r16_release_signoff.rst``: ``make signoff RELEASE=1`` from a clean clone of the release
+  commit, its rebuild and its figures against the README.
+* ``r17_ci_after_eco.rst``: CI from a clean clone with the checks after the ECO and the views,
+  alone on the machine.
+* ``r18_release_bars.rst``: the release bars on both ECO configurations from a clean clone,
+  with their reports.
