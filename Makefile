@@ -393,7 +393,16 @@ prove-survivors:
 	  || { tail -20 $(FORMAL_DIR)/sums_prove.log; exit 1; }
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/division_prove division.sby prove > $(abspath $(FORMAL_DIR))/division_prove.log 2>&1 \
 	  || { tail -20 $(FORMAL_DIR)/division_prove.log; exit 1; }
-	@echo "prove-survivors: ten properties proved"
+	for task in add mul div0 div1 div2 div3; do \
+	  (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/pure_$$task pure.sby $$task) > $(abspath $(FORMAL_DIR))/pure_$$task.log 2>&1 \
+	    || { tail -20 $(FORMAL_DIR)/pure_$$task.log; exit 1; }; \
+	done
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/chain_prove chain.sby prove > $(abspath $(FORMAL_DIR))/chain_prove.log 2>&1 \
+	  || { tail -20 $(FORMAL_DIR)/chain_prove.log; exit 1; }
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/chain_reach chain.sby reach > $(abspath $(FORMAL_DIR))/chain_reach.log 2>&1 \
+	  || { tail -20 $(FORMAL_DIR)/chain_reach.log; exit 1; }
+	grep -q 'reached cover statement' $(FORMAL_DIR)/chain_reach.log
+	@echo "prove-survivors: sixteen properties proved, and the chain's differing case reached"
 	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/uplink_tight uplink.sby tight) > $(abspath $(FORMAL_DIR))/uplink_tight.log 2>&1
 	grep -q 'DONE (FAIL' $(FORMAL_DIR)/uplink_tight.log
 	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/kstage_close kstage.sby close) > $(abspath $(FORMAL_DIR))/kstage_close.log 2>&1
@@ -414,4 +423,10 @@ prove-survivors:
 	grep -q 'DONE (FAIL' $(FORMAL_DIR)/sums_close.log
 	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/division_high division.sby high) > $(abspath $(FORMAL_DIR))/division_high.log 2>&1
 	grep -q 'DONE (FAIL' $(FORMAL_DIR)/division_high.log
-	@echo "prove-survivors: ten properties proved, and their ten tightened or loosened copies refused"
+	for task in add_early mul_early div0_early div1_early div2_early div3_early; do \
+	  ! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/pure_$$task pure.sby $$task) > $(abspath $(FORMAL_DIR))/pure_$$task.log 2>&1 || exit 1; \
+	  grep -q 'DONE (FAIL' $(FORMAL_DIR)/pure_$$task.log || exit 1; \
+	done
+	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/chain_wide chain.sby wide) > $(abspath $(FORMAL_DIR))/chain_wide.log 2>&1
+	grep -q 'DONE (FAIL' $(FORMAL_DIR)/chain_wide.log
+	@echo "prove-survivors: sixteen properties proved, and their seventeen tightened or loosened copies refused"

@@ -110,6 +110,12 @@ module step_check (
         assert (sum == ((scaled_exponent == 8'd0) ? 32'd0 : scaled));
       end
 
+      // a zero product passes the term on, or flushes it, as when a lane outside the entry is
+      // written back unchanged
+      if (scaled == 32'd0) begin
+        assert (sum == ((term_exponent == 8'd0) ? 32'd0 : term));
+      end
+
       // a term of at most 2^25 raises the bound of n blocks to that of n + 1
       if (blocks != 8'd255 && scaled[30:0] <= block_bound(9'(blocks)) && term[30:0] <= 31'h4c000000) begin
         assert (sum[30:0] <= block_bound(9'(blocks) + 9'd1));
