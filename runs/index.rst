@@ -311,6 +311,17 @@ run that the record names, and from R10 on from the final DEF.
      - as R14, R15
      - 0
      - as R14, R15
+   * - R19
+     - d95e81c
+     - both, CI
+     - chain proof behind engine mutant 13, and CI from a clean clone, 2 h 41 min
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - 0
+     - 0
+     - as R12, R14, R15
 
 Records:
 
@@ -339,3 +350,6 @@ Records:
   alone on the machine.
 * ``r18_release_bars.rst``: the release bars on both ECO configurations from a clean clone,
   with their reports.
+* ``r19_mutant_chain_proof.rst``: the proof that chains the unit proofs behind engine mutant 13
+  over all key blocks, the units' results as functions of their operands, and CI from a clean
+  clone with them.
