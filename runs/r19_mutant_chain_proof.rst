@@ -150,8 +150,10 @@ the engine, and the ECO part with the views 22 min. The longest checks of those 
      - 661 s
      - 1,071 s
 
-Why these checks ran about twice as long as in R17 on the same inputs was not traced; the
-machine reports the same 15 cores and 47 GiB. The margin to CI's 180 minutes was 19 min on this
+Other steps ran slower too: sign-off's mutants took 573 s at the tile and 972 s at the engine
+(455 s and 656 s in R17), and the equivalence checks of the routed netlists 35 s and 19 s (18 s
+and 10 s in R15). The machine reports the same 15 cores and 47 GiB, so a slower machine is the
+likely cause, but it was not traced further. The margin to CI's 180 minutes was 19 min on this
 run.
 
 What failed or went unchecked
@@ -163,7 +165,8 @@ What failed or went unchecked
   proof does not read the mutated netlist; the model was compared by reading with the change
   that sign-off lists in its mutants table of this CI run (below).
 * CI took 2 h 41 min here against 1 h 17 min in R17 for the same steps, which leaves 19 min to
-  CI's limit; the cause of the slower sign-off checks was not traced, and CI was not changed.
+  CI's limit. Every step measured ran slower, the layout checks most; the cause was not traced,
+  and CI was not changed, since a change would need another whole run to be seen to pass.
 * The first chain run failed its induction on a tile 0 value with exponent field 255, for which
   the sums proof says nothing; the finite-value premise was added from the interface's
   statement that no result overflows.
