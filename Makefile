@@ -397,12 +397,16 @@ prove-survivors:
 	  (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/pure_$$task pure.sby $$task) > $(abspath $(FORMAL_DIR))/pure_$$task.log 2>&1 \
 	    || { tail -20 $(FORMAL_DIR)/pure_$$task.log; exit 1; }; \
 	done
+	for task in column psum; do \
+	  (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/terms_$$task terms.sby $$task) > $(abspath $(FORMAL_DIR))/terms_$$task.log 2>&1 \
+	    || { tail -20 $(FORMAL_DIR)/terms_$$task.log; exit 1; }; \
+	done
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/chain_prove chain.sby prove > $(abspath $(FORMAL_DIR))/chain_prove.log 2>&1 \
 	  || { tail -20 $(FORMAL_DIR)/chain_prove.log; exit 1; }
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/chain_reach chain.sby reach > $(abspath $(FORMAL_DIR))/chain_reach.log 2>&1 \
 	  || { tail -20 $(FORMAL_DIR)/chain_reach.log; exit 1; }
 	grep -q 'reached cover statement' $(FORMAL_DIR)/chain_reach.log
-	@echo "prove-survivors: sixteen properties proved, and the chain's differing case reached"
+	@echo "prove-survivors: eighteen properties proved, and the chain's differing case reached"
 	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/uplink_tight uplink.sby tight) > $(abspath $(FORMAL_DIR))/uplink_tight.log 2>&1
 	grep -q 'DONE (FAIL' $(FORMAL_DIR)/uplink_tight.log
 	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/kstage_close kstage.sby close) > $(abspath $(FORMAL_DIR))/kstage_close.log 2>&1
@@ -427,6 +431,10 @@ prove-survivors:
 	  ! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/pure_$$task pure.sby $$task) > $(abspath $(FORMAL_DIR))/pure_$$task.log 2>&1 || exit 1; \
 	  grep -q 'DONE (FAIL' $(FORMAL_DIR)/pure_$$task.log || exit 1; \
 	done
+	for task in column_tight psum_tight; do \
+	  ! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/terms_$$task terms.sby $$task) > $(abspath $(FORMAL_DIR))/terms_$$task.log 2>&1 || exit 1; \
+	  grep -q 'DONE (FAIL' $(FORMAL_DIR)/terms_$$task.log || exit 1; \
+	done
 	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/chain_wide chain.sby wide) > $(abspath $(FORMAL_DIR))/chain_wide.log 2>&1
 	grep -q 'DONE (FAIL' $(FORMAL_DIR)/chain_wide.log
-	@echo "prove-survivors: sixteen properties proved, and their seventeen tightened or loosened copies refused"
+	@echo "prove-survivors: eighteen properties proved, and their nineteen tightened or loosened copies refused"

@@ -11,10 +11,11 @@
 //   sums_check      an adder of the engine's reduction with a near-zero tile value
 //   division_check  the engine's division of a small sum by a row sum of at least 256
 //   pure_check      every result is a function of its operands, lane by lane at the divider
+//   terms_check     a weighted-value or P-sum term is +0 or has a magnitude from 2^-18 to
+//                   2^25, for every value of the registers that the converters read
 //
-// What else is taken as given, from the interface's numerics:
-//   - a weighted-value or P-sum term is +0 or has a magnitude from 2^-18 to 2^25, since it is
-//     an integer in units of 2^-18 (P sums in units of 2^-9) below 2^43 rounded to FP32;
+// What else is taken as given, from the interface and the tile's dataflow:
+//   - a term reaches the rescale adder unchanged from the converter that formed it;
 //   - a first key block multiplies by a factor of 0 in both tiles;
 //   - when the accumulator writes a word back for other channels, a lane outside the entry
 //     takes factor 0 and its old value as the term (a pass, which may come at any time);
