@@ -252,8 +252,9 @@ Four were shown with a failing case.
      - done; engine 13 changes no engine output, which four proofs show step by step (factor,
        rescale step, one reduction adder, division, R15) and a proof chains over all key blocks
        and through the engine, with the units' results shown to be functions of their
-       operands; its premises are the interface's numerics, which the benches check but no
-       proof holds on the array (R19)
+       operands, and the terms' ranges are proved at their converters; its premises are the
+       interface's numerics and the tile's dataflow, which the benches check but no proof holds
+       on the array (R19)
    * - CI not seen to pass from a clean clone
      - The whole CI run had not been seen to pass from a fresh clone with an empty HOME, alone
        on the machine, so a step that depends on the working checkout could go unseen.

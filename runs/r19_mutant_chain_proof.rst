@@ -3,7 +3,8 @@ R19: the chain behind engine mutant 13 proved, and CI from a clean clone
 
 R15 showed engine mutant 13 harmless with four proofs, one per unit, and an argument that
 chained them over the key blocks and through the engine. Commit d95e81c replaces the argument
-with a proof and adds the lemma that the chain needs about the units themselves. No input of
+with a proof and adds the lemma that the chain needs about the units themselves; commit c8a3c76
+proves the range of the terms, which d95e81c still took from the interface. No input of
 any layout stage changed; the RTL and the benches are those of release 1.0 (commit cfa5de0).
 
 The mutant
@@ -46,6 +47,11 @@ a free value that obeys exactly the properties that the unit's own proof gives:
   results agree one pipeline later (adder 4 cycles, multiplier 3, divider 12). The engine's
   four-lane divider is compared in this way, lane by lane, with the one-lane divider that
   division_check proves, so division_check holds for every lane of the engine's divider.
+* terms_check (new in c8a3c76): a column's dot product leaves its converter as +0 or with a
+  magnitude from 2^-18 to 2^25, and the P sum as +0 or positive from 2^-9 to below 2^15, for
+  every value of the registers that the converters read. The column's clock gate is replaced
+  by the clock, so every register may change in every cycle, which covers every state the
+  gated column reaches.
 
 By induction over key blocks, with write-backs at any time between them, the proof shows that
 after each block the real and the changed O and l are equal or both below 2^-76, and both below
@@ -54,11 +60,10 @@ engine's y is the same in both. From equal y, z is the same, since nothing else 
 differs.
 
 Premises that the proof takes from the interface's numerics (Aoudad-NLB interface, section
-Numerics), which the benches check bit for bit against the model and no proof holds on the
-array:
+Numerics) and from the tile's dataflow, which the benches check bit for bit against the model
+and no proof holds on the array:
 
-* A weighted-value or P-sum term is +0 or has a magnitude from 2^-18 to 2^25 (an integer in
-  units of 2^-18 or 2^-9, below 2^43, rounded to FP32).
+* A term reaches the rescale adder unchanged from the converter that formed it.
 * A first key block multiplies by a factor of 0 in both tiles.
 * A query block has at most 256 key blocks.
 * The real row sum that the engine divides by is at least 256.
@@ -70,7 +75,7 @@ Results
 -------
 
 ``make prove-survivors`` at commit d95e81c, 2 min 24 s in all (the earlier ten proofs took
-41 s):
+41 s); the terms rows are from commit c8a3c76:
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +101,13 @@ Results
    * - pure add_early, mul_early, div0_early to div3_early
      - FAIL as required, 1 to 3 s each
      - one cycle earlier the free start still shows
+   * - terms column, terms psum
+     - PASS, k-induction, 2 s and 5 s
+     - the terms' ranges
+   * - terms column_tight, terms psum_tight
+     - FAIL as required, 1 s and 5 s
+     - the column's upper bound lowered by one step, the P sum's lower bound raised by one
+       binade
    * - step prove, step wide
      - PASS in 2 s; FAIL as required in 1 s
      - the rescale step's properties, with the new one; the loosened copy still fails
@@ -109,6 +121,11 @@ Sign-off still counts mutant 13 as a survivor (29 of 30), since no bench can see
 
 CI from a clean clone
 ---------------------
+
+Commit c8a3c76 adds only the terms proofs to ``make prove-survivors``. In a new clone with an
+empty HOME, ``make prove-survivors lint test-lint`` passed in 3 min 10 s, proving eighteen
+properties and refusing nineteen copies; the whole CI was not run again for it. The whole CI
+ran at d95e81c:
 
 Commit d95e81c was cloned into a new folder, and ``.ci/run`` ran there with HOME set to a new
 empty folder, with nothing else running on the machine (started 19:16 UTC). Used memory was
@@ -159,8 +176,9 @@ run.
 What failed or went unchecked
 -----------------------------
 
-* The proof rests on the premises above. They are the interface's numerics, checked by the
-  benches against the model on the runs they make, not proved on the array.
+* The proof rests on the premises above. They are the interface's numerics and the tile's
+  dataflow, checked by the benches against the model on the runs they make, not proved on the
+  array.
 * factor_check models the changed test by clearing bit 4 of the power in the compare. The
   proof does not read the mutated netlist; the model was compared by reading with the change
   that sign-off lists in its mutants table of this CI run (below).
