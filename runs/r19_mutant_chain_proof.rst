@@ -149,7 +149,7 @@ the engine, and the ECO part with the views 22 min. The longest checks of those 
    :header-rows: 1
 
    * - Level
-     - sdc, constrained, exceptions (one session)
+     - sdc, constrained, exceptions (run together)
      - routing
      - macros
      - slack
