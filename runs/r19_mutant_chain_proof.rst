@@ -35,7 +35,7 @@ a free value that obeys exactly the properties that the unit's own proof gives:
 * step_check: a factor in [0, 1] never raises a value below 2^34; a factor with exponent field
   16 or less takes such a value below 2^-76; a zero factor gives +0; a term of at least 2^-18
   absorbs a product below 2^-76; a zero term passes the product on or flushes it; a zero
-  product passes the term on or flushes it (new in this commit, for the write-back of a lane
+  product passes the term on or flushes it (new in d95e81c, for the write-back of a lane
   outside the accumulator's entry, which multiplies by 0 and adds the old value); n blocks of
   terms up to 2^25 stay below n times 2^25.
 * sums_check: an adder of the reduction, with the near-zero value on either input, gives the
