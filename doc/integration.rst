@@ -65,7 +65,11 @@ for timing the engine with the tiles' netlists.
        written by ``make pin-order`` from ``flow/engine_pins.py``).
    * - ``MANIFEST``
      - Size and SHA-256 of every file. ``make views`` refuses a folder with a view missing,
-       empty or naming another cell.
+       empty or naming another cell, and a level whose TT or FF timing view is not faster
+       than the next slower corner's on every clock-to-output arc, as a view written with
+       several corners loaded would be (it gets the slow corner's clock to output and hides
+       hold misses at the integrating level). It checks the tile's views before the ECO,
+       which the engine's layout reads, in the same way.
 
 The Liberty views hold the SRAMs' typical-only timing inside the block's arcs, so arcs through an
 SRAM are estimates, derated as in the block's own sign-off. The timing views leave out the

@@ -58,8 +58,10 @@ views: eco-tile eco-engine $(ENGINE_HANDOFF_VIEWS) $(TILE_ECO_DIR)/views/nlb_til
 	$(call gather_views,nlb_engine,$(ENGINE_ECO_DIR),$(ENGINE_HANDOFF_DIR)/nlb_engine.lef,$(ENGINE_HANDOFF_DIR)/nlb_engine)
 	cp flow/engine_pins_south.txt $(VIEWS_DIR)/nlb_engine/nlb_engine_pins_south.txt
 	python3 flow/views_manifest.py $(VIEWS_DIR)
+	python3 flow/views_manifest.py --order-only $(TILE_DIR)/nlb_tile
 
-# Show that the view list refuses a tile whose FF parasitics are missing
+# Show that the view list refuses a tile whose FF parasitics are missing, and one whose FF
+# timing view holds the SS clock to output, as a view written with several corners loaded does
 VIEWS_TEST_DIR := $(BUILD)/views_test
 .PHONY: test-views
 test-views:
@@ -69,3 +71,10 @@ test-views:
 	! python3 flow/views_manifest.py $(VIEWS_TEST_DIR) --levels nlb_tile > $(VIEWS_TEST_DIR)/check.log
 	grep 'FAIL views: nlb_tile/nlb_tile_ff.spef is missing or empty' $(VIEWS_TEST_DIR)/check.log
 	@echo "test-views: the tile without FF parasitics is refused"
+	rm -rf $(VIEWS_TEST_DIR) && mkdir -p $(VIEWS_TEST_DIR)/nlb_tile
+	ln -s $(abspath $(VIEWS_DIR))/nlb_tile/* $(VIEWS_TEST_DIR)/nlb_tile/
+	rm $(VIEWS_TEST_DIR)/nlb_tile/nlb_tile_ff.lib
+	ln -s $(abspath $(VIEWS_DIR))/nlb_tile/nlb_tile_ss.lib $(VIEWS_TEST_DIR)/nlb_tile/nlb_tile_ff.lib
+	! python3 flow/views_manifest.py $(VIEWS_TEST_DIR) --levels nlb_tile > $(VIEWS_TEST_DIR)/check.log
+	grep 'FAIL views: nlb_tile/nlb_tile_ff.lib is not faster than nlb_tile/nlb_tile_tt.lib on \([0-9]*\) of \1 ' $(VIEWS_TEST_DIR)/check.log
+	@echo "test-views: the tile whose FF view holds the SS clock to output is refused"
