@@ -42,7 +42,7 @@ CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(P
 
 .PHONY: synth-tile synth-engine place-tile place-engine route-tile route-engine early-tile early-engine \
   record-images bump-sources pin-order check-floorplan test-check-floorplan check-ready-reset test-check-ready-reset test-model function-tile \
-  function-engine four-state-tile four-state-engine ci ci-function ci-layout layout-checks-tile \
+  function-engine four-state-tile four-state-engine ci ci-function ci-layout ci-layout-signoff ci-layout-own layout-checks-tile \
   layout-checks-engine signoff project-checks views prove-survivors lint test-lint FORCE
 
 synth-tile: $(TILE_DIR)/synth.v
@@ -313,6 +313,9 @@ include flow/netlist_checks.mk
 
 # Continuous integration
 # The function checks and the layout run side by side, each with its own share of the cores.
+# Once both levels are routed, sign-off's layout checks of the tile and then of the engine run
+# beside the project's own checks, the kit update, the ECO and the views. The two levels'
+# layout checks never run together, since the engine's alone holds up to 25 GB.
 ci:
 	$(MAKE) test-model
 	$(MAKE) --output-sync=target -j 2 ci-function ci-layout
@@ -329,6 +332,13 @@ ci-function:
 ci-layout:
 	$(MAKE) route-tile
 	$(MAKE) route-engine
+	$(MAKE) --output-sync=target -j 2 ci-layout-signoff ci-layout-own
+
+ci-layout-signoff:
+	$(MAKE) layout-checks-tile SIGNOFF_JOBS=4
+	$(MAKE) layout-checks-engine SIGNOFF_JOBS=4
+
+ci-layout-own:
 	$(MAKE) check-router
 	$(MAKE) test-check-router
 	$(MAKE) equivalence-tile
@@ -336,8 +346,6 @@ ci-layout:
 	$(MAKE) test-equivalence
 	$(MAKE) early-tile EARLY_OUT=$(BUILD)/ci/early SIGNOFF_JOBS=4
 	$(MAKE) early-engine EARLY_OUT=$(BUILD)/ci/early SIGNOFF_JOBS=4
-	$(MAKE) layout-checks-tile SIGNOFF_JOBS=4
-	$(MAKE) layout-checks-engine SIGNOFF_JOBS=4
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
 	$(MAKE) check-ready-reset
