@@ -322,6 +322,18 @@ run that the record names, and from R10 on from the final DEF.
      - 0
      - 0
      - as R12, R14, R15
+   * - R20
+     - 2f172a5
+     - both, CI
+     - CI with sign-off's layout checks in a lane of their own, 1 h 35 min; slack gap traced to
+       the extraction
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - 0
+     - 0
+     - as R12, R14, R15
 
 Records:
 
@@ -353,3 +365,6 @@ Records:
 * ``r19_mutant_chain_proof.rst``: the proof that chains the unit proofs behind engine mutant 13
   over all key blocks, the units' results as functions of their operands, and CI from a clean
   clone with them.
+* ``r20_ci_lanes_and_parasitics.rst``: CI from a clean clone with sign-off's layout checks in a
+  lane of their own, the timing views' corner order, and the difference between the project's
+  slack and sign-off's traced to the extraction.
