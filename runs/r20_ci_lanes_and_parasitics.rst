@@ -1,5 +1,5 @@
 R20: CI with sign-off's layout checks in a lane of their own, and the slack gap traced to the extraction
-=======================================================================================================
+========================================================================================================
 
 R19's CI run took 2 h 41 min, 19 min inside CI's limit of 180 min. Most of it was sign-off's
 layout checks of the two levels, 48 and 54 min, which ran after the project's own checks and
@@ -26,16 +26,14 @@ layout checks (up to three timing or extraction sessions of at most 4 threads ea
 ``.ci/run`` passed (exit status 0) in 1 h 35 min 25 s (5,725 s) of wall time, against 2 h 41 min
 in R19, with at most 29,161 MiB in use (722 MiB before the run), at 01:16:56, while the tile's
 layout checks, the function side's engine checks and the other lane's first checks ran
-together; the
-machine had no swap. From 02:07 to the end, with the diagnosis beside it, at most 21,135 MiB were
+together; the machine had no swap. From 02:07 to the end, with the diagnosis beside it, at most 21,135 MiB were
 in use.
 
 ==================================================  ==================  ====================
 Step                                                R19 (d95e81c)       R20 (2f172a5)
 ==================================================  ==================  ====================
 Both levels to GDS, with the tile's views           not recorded        12 min
-Function side (lint, function checks, four-state    29 min              29 min
-runs, proofs)
+Function side, to the last proof                    29 min              29 min
 Sign-off's layout checks, tile                      48 min              33 min
 Sign-off's layout checks, engine                    54 min              50 min
 Other lane: router check to views                   not one span        50 min
