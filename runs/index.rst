@@ -325,7 +325,7 @@ run that the record names, and from R10 on from the final DEF.
    * - R20
      - 2f172a5
      - both, CI
-     - CI with sign-off's layout checks in a lane of their own, 1 h 35 min; slack gap traced to
+     - CI with sign-off's layout checks in a lane of their own, 1 h 35 min and 1 h 49 min; slack gap traced to
        the extraction
      - as R12, R14, R15
      - as R12, R14, R15

@@ -104,6 +104,34 @@ The clone's final DEFs equal those that R12, R14 and R15 signed off (SHA-256, fi
 digits: tile 7d739405e8c4, engine f854173ac8a1, ECO'd tile 3a8af5ae53d0, ECO'd engine
 bd48478cd036).
 
+A second run, alone on the machine
+----------------------------------
+
+Commit 2284731 (the first commit of this record; it adds ``make trace-parasitics`` and the
+documents, and no CI step changed after 2f172a5) was cloned into a new folder and ``.ci/run``
+ran there in the same way, started at 02:57:24 UTC, with nothing else running on the machine
+for its whole length.
+
+It passed (exit status 0) in 1 h 49 min 27 s (6,567 s), with at most 28,875 MiB in use (778 MiB
+before the run), at 03:12:56, in the same phase as the first run's peak. The levels were routed
+by 03:10:02, the function side ended at 03:29:35, the other lane at about 04:10, the tile's
+layout checks ran from 03:10 to 03:54:15 (44 min) and the engine's from 03:54:35 to 04:46:47
+(52 min). Sign-off's check times (s):
+
+==========  ==========================  =======  ======  =====  ====
+Level       sdc, constrained,           routing  macros  slack  grid
+            exceptions
+==========  ==========================  =======  ======  =====  ====
+tile        2,647                       1,486    1,086   1,122  120
+engine      2,328                       3,131    2,097   749    1,197
+==========  ==========================  =======  ======  =====  ====
+
+Sign-off's mutants took 560 s at the tile and 1,069 s at the engine. The same steps ran slower
+than in the first run, the tile's layout checks by 11 min, although the diagnosis ran beside
+the first run and not this one; the machine's speed varies between runs by that much, for a
+reason not traced. Its log holds the same lines as the first run's above, and its final DEFs
+have the same digests.
+
 Timing views by corner
 ----------------------
 
@@ -173,9 +201,9 @@ two ``apb_strb`` bits and ``apb_wdata[16]`` to ``[31]``, which no cell reads), s
 What failed or went unchecked
 -----------------------------
 
-* The diagnosis ran beside the engine's layout checks from 02:07, so the engine's 50 min and the
-  whole run's time are not figures of a run alone on the machine; the tile's 33 min and the
-  peak memory came before it.
+* The diagnosis ran beside the first run's engine layout checks from 02:07, so that run's
+  figures after 02:07 are not those of a run alone on the machine; the second run was alone,
+  and took 14 min longer.
 * The run's peak, 29.2 GB, is above R19's 24.9 GB, since the tile's layout checks now run
   beside the function side; 18 GB of the machine's 47 GB were left.
 * The gap was traced on the engine before the ECO; the ECO configuration's sign-off is not run
