@@ -272,6 +272,12 @@ METRICS_DIR = $(BUILD)/metrics_eco
 TILE_FINAL_NETLIST = $(TILE_ECO_DIR)/final.v
 ENGINE_FINAL_NETLIST = $(ENGINE_ECO_DIR)/final.v
 NETLIST_DIR = $(BUILD)/netlist_eco
+TRACE_DIR = $(BUILD)/trace_eco
+TRACE_SIGNOFF_SPEF = $(BUILD)/signoff/nlb_engine_eco/parasitics/SS.spef
+TRACE_SIGNOFF_RUN = make signoff
+TRACE_TILE = $(BUILD)/nlb_tile_eco/nlb_tile
+TRACE_RULES = $(BUILD)/kit/rcx_patterns.rules
+TRACE_INPUTS = $(BUILD)/nlb_engine_eco/final.def
 endif
 
 # Project checks of the routed levels, before and after the ECO

@@ -118,24 +118,30 @@ test-check-router: $(TILE_DIR)/droute.odb
 
 # Trace the difference between the project's slack and sign-off's at the engine
 # The engine's worst setup path and a named path of the reduction adders are timed on the same
-# database twice, with the project's parasitics and with those of sign-off's layout checks
-# (make layout-checks-engine), and the two extractions are compared net by net. OpenROAD's
-# extraction of the routed DEF is compared with sign-off's as well. Not part of CI.
-TRACE_DIR = $(BUILD)/trace
-TRACE_SIGNOFF_SPEF = $(BUILD)/ci/nlb_engine.layout/parasitics/SS.spef
+# database twice, with the project's parasitics and with sign-off's, and the two extractions are
+# compared net by net. OpenROAD's extraction of the routed DEF, with the same extraction rules,
+# is compared with sign-off's as well. Before the ECO, sign-off's parasitics come from its
+# layout checks (make layout-checks-engine); with CHECK_LAYOUTS=eco, from the whole sign-off run
+# of the ECO configuration (make signoff), and the rules are the updated kit's. Not part of CI.
+TRACE_DIR ?= $(BUILD)/trace
+TRACE_SIGNOFF_SPEF ?= $(BUILD)/ci/nlb_engine.layout/parasitics/SS.spef
+TRACE_SIGNOFF_RUN ?= make layout-checks-engine
+TRACE_TILE ?= $(TILE_DIR)/nlb_tile
+TRACE_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+TRACE_INPUTS ?= $(ENGINE_DIR)/final.def $(TILE_VIEWS)
 TRACE_PATH = TRACE_FROM='u_reduce.g_lane[3].u_add_high.s1b_subtract$$_DFF_P_/CLK' \
   TRACE_TO='u_reduce.g_lane[3].u_add_high.s2_total[26]$$_DFF_P_/D'
 .PHONY: trace-parasitics
-trace-parasitics: $(ENGINE_DIR)/final.def $(TILE_VIEWS)
-	@test -s $(TRACE_SIGNOFF_SPEF) || { echo "trace: $(TRACE_SIGNOFF_SPEF) is missing, run make layout-checks-engine"; exit 1; }
+trace-parasitics: $(TRACE_INPUTS)
+	@test -s $(TRACE_SIGNOFF_SPEF) || { echo "trace: $(TRACE_SIGNOFF_SPEF) is missing, run $(TRACE_SIGNOFF_RUN)"; exit 1; }
 	@mkdir -p $(TRACE_DIR)
-	$(ENGINE_ENV) CORNER=SS LAYOUT=$(ENGINE_DIR)/final.odb PARASITICS=$(ENGINE_DIR)/final.spef $(TRACE_PATH) \
+	$(METRICS_ENGINE_ENV) CORNER=SS LAYOUT=$(ENGINE_FINAL).odb PARASITICS=$(ENGINE_PARASITICS) $(TRACE_PATH) \
 	  $(call lay_out,flow/trace_path.tcl,$(TRACE_DIR)/project.log)
-	$(ENGINE_ENV) CORNER=SS LAYOUT=$(ENGINE_DIR)/final.odb PARASITICS=$(TRACE_SIGNOFF_SPEF) $(TRACE_PATH) \
+	$(METRICS_ENGINE_ENV) CORNER=SS LAYOUT=$(ENGINE_FINAL).odb PARASITICS=$(TRACE_SIGNOFF_SPEF) $(TRACE_PATH) \
 	  $(call lay_out,flow/trace_path.tcl,$(TRACE_DIR)/signoff.log)
-	MACROS="$(ENGINE_MACROS)" BLOCKS=$(TILE_DIR)/nlb_tile DEF=$(ENGINE_DIR)/final.def SPEF_OUT=$(TRACE_DIR)/openroad.spef \
-	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/trace_extract.tcl > $(TRACE_DIR)/openroad.log 2>&1 \
-	  || { tail -20 $(TRACE_DIR)/openroad.log; exit 1; }
+	MACROS="$(ENGINE_MACROS)" BLOCKS=$(TRACE_TILE) DEF=$(ENGINE_FINAL).def RULES=$(TRACE_RULES) \
+	  SPEF_OUT=$(TRACE_DIR)/openroad.spef PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/trace_extract.tcl \
+	  > $(TRACE_DIR)/openroad.log 2>&1 || { tail -20 $(TRACE_DIR)/openroad.log; exit 1; }
 	grep -h '^trace: .* slack' $(TRACE_DIR)/project.log $(TRACE_DIR)/signoff.log
-	python3 flow/spef_compare.py $(ENGINE_DIR)/final.spef $(TRACE_SIGNOFF_SPEF) --label "project, sign-off"
+	python3 flow/spef_compare.py $(ENGINE_PARASITICS) $(TRACE_SIGNOFF_SPEF) --label "project, sign-off"
 	python3 flow/spef_compare.py $(TRACE_DIR)/openroad.spef $(TRACE_SIGNOFF_SPEF) --label "OpenROAD from the DEF, sign-off"

@@ -1,6 +1,6 @@
 # Extract a routed DEF with the kit's extraction rules, for comparison with other extractions
 
-foreach name {DEF SPEF_OUT} {
+foreach name {DEF RULES SPEF_OUT} {
   if {![info exists ::env($name)]} {
     puts "trace: $name is not set"
     exit 2
@@ -18,6 +18,6 @@ foreach block $::env(BLOCKS) {
   read_lef $block.lef
 }
 read_def $::env(DEF)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(RULES)
 write_spef $::env(SPEF_OUT)
-puts "trace: $::env(DEF) extracted into $::env(SPEF_OUT)"
+puts "trace: $::env(DEF) extracted with $::env(RULES) into $::env(SPEF_OUT)"
