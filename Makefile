@@ -385,8 +385,37 @@ FORCE:
 # Each property is proved by induction, and each is seen to fail by bounded search once its
 # bound, an assumption or its reset window is tightened or loosened by one.
 FORMAL_DIR = $(BUILD)/formal
-prove-survivors:
+
+# The forward cone of the compare that engine mutant 13 changes, in the flattened engine RTL
+# (formal/cone.py). Cut at the engine's y, which the chain proof shows equal, it must reach no
+# enable, clock, reset, clock gate, memory address or enable, no output but out_data, no select
+# outside the arithmetic units, and none of the other tiles, tile 1's array (the terms), its P
+# values or its maxima: so the schedule and those values are the same in the real and the
+# changed engine. Without the cut it must fail, since y returns to the tiles as data of the output
+# phase through the downlink that also carries their commands.
+CONE_MODELS = tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+  tb/models/ICGx1_ASAP7_75t_L.sv
+CONE_UNITS = rtl/fp32_add.sv rtl/fp32_mul_bf16.sv rtl/nlb_div_e8.sv rtl/nlb_round_e8.sv rtl/tile_exp.sv
+CONE_OUTSIDE = u_tile_0. u_tile_2. u_tile_3. u_tile_1.u_array. u_tile_1.u_softmax.unit_p \
+  u_tile_1.u_softmax.p_ u_tile_1.u_softmax.rmax_ u_tile_1.u_softmax.incumbent u_tile_1.u_softmax.max_old_value
+CONE_ARGS = --top nlb_engine --seed u_tile_1.u_softmax.u_exp.factor_zero --allow-output out_data \
+  $(addprefix --unit-file ,$(CONE_UNITS)) $(addprefix --outside ,$(CONE_OUTSIDE))
+CONE_READ = read_slang $(ENGINE_RTL) $(CONE_MODELS) --top nlb_engine --ignore-assertions
+CONE_FLATTEN = hierarchy -top nlb_engine; proc; flatten; opt -nosdff; opt_clean
+$(FORMAL_DIR)/cone_engine.json: $(ENGINE_RTL) $(CONE_MODELS)
 	@mkdir -p $(FORMAL_DIR)
+	yosys -q -l $(FORMAL_DIR)/cone_yosys.log -p '$(CONE_READ); $(CONE_FLATTEN); write_json $@.tmp' > /dev/null \
+	  || { tail -20 $(FORMAL_DIR)/cone_yosys.log; exit 1; }
+	mv $@.tmp $@
+
+prove-survivors: $(FORMAL_DIR)/cone_engine.json
+	@mkdir -p $(FORMAL_DIR)
+	python3 formal/cone.py $(FORMAL_DIR)/cone_engine.json $(CONE_ARGS) --cut y_data > $(FORMAL_DIR)/cone.log \
+	  || { cat $(FORMAL_DIR)/cone.log; exit 1; }
+	grep '^PASS cone' $(FORMAL_DIR)/cone.log
+	! python3 formal/cone.py $(FORMAL_DIR)/cone_engine.json $(CONE_ARGS) > $(FORMAL_DIR)/cone_uncut.log
+	grep '^FAIL cone' $(FORMAL_DIR)/cone_uncut.log
+	@echo "prove-survivors: the cone of mutant 13 reaches no control sink before y, and the uncut cone is refused"
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/uplink_prove uplink.sby prove > $(abspath $(FORMAL_DIR))/uplink_prove.log 2>&1 \
 	  || { tail -20 $(FORMAL_DIR)/uplink_prove.log; exit 1; }
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/kstage_prove kstage.sby prove > $(abspath $(FORMAL_DIR))/kstage_prove.log 2>&1 \

@@ -24,7 +24,8 @@
 //   - no value overflows, so tile 0's value and the sum of tiles 2 and 3 are finite (exponent
 //     field below 255);
 //   - the changed test alters the factor only; maxima, P values, terms and every address and
-//     valid are the same in both tiles, and the other three tiles are unchanged.
+//     valid are the same in both tiles, and the other three tiles are unchanged. The cone check
+//     of make prove-survivors shows this on the flattened engine RTL, up to the engine's y.
 // The proof shows, by induction over key blocks, that the real and the changed O and l are
 // equal or both below 2^-76, and that the engine's y is then the same.
 module chain_check (
