@@ -248,13 +248,15 @@ Four were shown with a failing case.
      - A proof for tile 21 and 22 and engine 100 and 105 (104 before), and an output latency
        bound in the interface, checked by the engine's workload run, for engine 108 (107
        before). The old engine 109 is not in the new draw.
-     - ``make prove-survivors``, engine workload run, runs R12, R15 and R19
+     - ``make prove-survivors``, engine workload run, runs R12, R15, R19 and R21
      - done; engine 13 changes no engine output, which four proofs show step by step (factor,
        rescale step, one reduction adder, division, R15) and a proof chains over all key blocks
        and through the engine, with the units' results shown to be functions of their
        operands, and the terms' ranges are proved at their converters; its premises are the
-       interface's numerics and the tile's dataflow, which the benches check but no proof holds
-       on the array (R19)
+       interface's numerics and the tile's dataflow, which the benches check; that the change
+       reaches no address, valid, P value, maximum, term or other tile before the engine's y is
+       proved on the flattened RTL by a cone check (R21), and the others are not proved on the
+       array (R19)
    * - CI not seen to pass from a clean clone
      - The whole CI run had not been seen to pass from a fresh clone with an empty HOME, alone
        on the machine, so a step that depends on the working checkout could go unseen.

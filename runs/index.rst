@@ -334,6 +334,17 @@ run that the record names, and from R10 on from the final DEF.
      - 0
      - 0
      - as R12, R14, R15
+   * - R21
+     - aa70246
+     - engine, RTL
+     - cone check of engine mutant 13's change up to the engine's y
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
 
 Records:
 
@@ -368,3 +379,5 @@ Records:
 * ``r20_ci_lanes_and_parasitics.rst``: CI from a clean clone with sign-off's layout checks in a
   lane of their own, the timing views' corner order, and the difference between the project's
   slack and sign-off's traced to the extraction.
+* ``r21_mutant_cone.rst``: the cone check that engine mutant 13's change reaches no control
+  signal, P value, maximum, term or other tile before the engine's y.
