@@ -444,12 +444,14 @@ prove-survivors: $(FORMAL_DIR)/cone_engine.json
 	  (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/terms_$$task terms.sby $$task) > $(abspath $(FORMAL_DIR))/terms_$$task.log 2>&1 \
 	    || { tail -20 $(FORMAL_DIR)/terms_$$task.log; exit 1; }; \
 	done
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/kblocks_prove kblocks.sby prove > $(abspath $(FORMAL_DIR))/kblocks_prove.log 2>&1 \
+	  || { tail -20 $(FORMAL_DIR)/kblocks_prove.log; exit 1; }
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/chain_prove chain.sby prove > $(abspath $(FORMAL_DIR))/chain_prove.log 2>&1 \
 	  || { tail -20 $(FORMAL_DIR)/chain_prove.log; exit 1; }
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/chain_reach chain.sby reach > $(abspath $(FORMAL_DIR))/chain_reach.log 2>&1 \
 	  || { tail -20 $(FORMAL_DIR)/chain_reach.log; exit 1; }
 	grep -q 'reached cover statement' $(FORMAL_DIR)/chain_reach.log
-	@echo "prove-survivors: eighteen properties proved, and the chain's differing case reached"
+	@echo "prove-survivors: nineteen properties proved, and the chain's differing case reached"
 	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/uplink_tight uplink.sby tight) > $(abspath $(FORMAL_DIR))/uplink_tight.log 2>&1
 	grep -q 'DONE (FAIL' $(FORMAL_DIR)/uplink_tight.log
 	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/kstage_close kstage.sby close) > $(abspath $(FORMAL_DIR))/kstage_close.log 2>&1
@@ -478,6 +480,8 @@ prove-survivors: $(FORMAL_DIR)/cone_engine.json
 	  ! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/terms_$$task terms.sby $$task) > $(abspath $(FORMAL_DIR))/terms_$$task.log 2>&1 || exit 1; \
 	  grep -q 'DONE (FAIL' $(FORMAL_DIR)/terms_$$task.log || exit 1; \
 	done
+	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/kblocks_tight kblocks.sby tight) > $(abspath $(FORMAL_DIR))/kblocks_tight.log 2>&1
+	grep -q 'DONE (FAIL' $(FORMAL_DIR)/kblocks_tight.log
 	! (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/chain_wide chain.sby wide) > $(abspath $(FORMAL_DIR))/chain_wide.log 2>&1
 	grep -q 'DONE (FAIL' $(FORMAL_DIR)/chain_wide.log
-	@echo "prove-survivors: eighteen properties proved, and their nineteen tightened or loosened copies refused"
+	@echo "prove-survivors: nineteen properties proved, and their twenty tightened or loosened copies refused"

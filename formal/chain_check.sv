@@ -19,7 +19,8 @@
 //   - a first key block multiplies by a factor of 0 in both tiles;
 //   - when the accumulator writes a word back for other channels, a lane outside the entry
 //     takes factor 0 and its old value as the term (a pass, which may come at any time);
-//   - a query block has at most 256 key blocks;
+//   - a query block has at most 256 key blocks (kblocks_check shows that the sequencer frames
+//     each query block with the first- and last-block flags, at most 256 block commands);
 //   - the real row sum that the engine divides by is at least 256;
 //   - no value overflows, so tile 0's value and the sum of tiles 2 and 3 are finite (exponent
 //     field below 255);
