@@ -255,8 +255,8 @@ Four were shown with a failing case.
        operands, and the terms' ranges are proved at their converters; its premises are the
        interface's numerics and the tile's dataflow, which the benches check; that the change
        reaches no address, valid, P value, maximum, term or other tile before the engine's y is
-       proved on the flattened RTL by a cone check (R21), and the others are not proved on the
-       array (R19)
+       proved on the flattened RTL by a cone check, and the bound of 256 key blocks a query
+       block at the sequencer (R21); the others are not proved on the array (R19)
    * - CI not seen to pass from a clean clone
      - The whole CI run had not been seen to pass from a fresh clone with an empty HOME, alone
        on the machine, so a step that depends on the working checkout could go unseen.

@@ -337,7 +337,8 @@ run that the record names, and from R10 on from the final DEF.
    * - R21
      - aa70246
      - engine, RTL
-     - cone check of engine mutant 13's change up to the engine's y
+     - cone check of engine mutant 13's change up to the engine's y, and the bound of 256 key
+       blocks a query block
      - as R12, R14, R15
      - as R12, R14, R15
      - as R12, R14, R15
@@ -380,4 +381,5 @@ Records:
   lane of their own, the timing views' corner order, and the difference between the project's
   slack and sign-off's traced to the extraction.
 * ``r21_mutant_cone.rst``: the cone check that engine mutant 13's change reaches no control
-  signal, P value, maximum, term or other tile before the engine's y.
+  signal, P value, maximum, term or other tile before the engine's y, and the proof of at most
+  256 key blocks a query block at the sequencer.

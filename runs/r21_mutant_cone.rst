@@ -1,11 +1,12 @@
-R21: the cone of engine mutant 13's change, checked on the flattened RTL
-========================================================================
+R21: two premises behind engine mutant 13, checked on the RTL
+=============================================================
 
 The chain proof behind engine mutant 13 (R19) takes as a premise that the changed factor flush
 test alters the factor only: that maxima, P values, terms and every address and valid are the
-same in the real and the changed tile, and that the other three tiles are unchanged. Commit
-aa70246 replaces that premise, up to the engine's y, with a check on the RTL. No input of any
-layout stage, the RTL or a bench changed.
+same in the real and the changed tile, and that the other three tiles are unchanged; and that
+a query block has at most 256 key blocks. Commit aa70246 replaces the first premise, up to the
+engine's y, with a check on the flattened RTL, and commit b196ec6 proves the second at the
+sequencer. No input of any layout stage, the RTL or a bench changed.
 
 The check
 ---------
@@ -65,11 +66,12 @@ there every control signal::
     FAIL cone: u_tile_1.u_softmax.u_exp.factor_zero reaches 12276 control sinks
 
 A missing seed, cut net, prefix or input file ends the check with status 2, which fails the
-target. ``make prove-survivors`` took 2 min 56 s with the check (R19: 2 min 24 s without), at
-774 MB at most.
+target. ``make prove-survivors`` took 2 min 56 s with the cone check, before the key-block
+proof was added (R19: 2 min 24 s without either), at 774 MB at most, beside R22's sign-off
+runs.
 
-What it shows
--------------
+What the cone shows
+-------------------
 
 Every signal outside the cut cone is computed from the engine's inputs, from registers outside
 the cone and from earlier values of ``y``. So, in the real and the changed engine with the same
@@ -78,6 +80,27 @@ every signal of the other three tiles, is the same as long as every earlier ``y`
 and the chain proof, whose premise this is, shows the next ``y`` the same. By induction over the
 query blocks the premise holds at every cycle. The schedule in which values reach the units is
 therefore the same in both engines, which is what the chain proof took as given.
+
+At most 256 key blocks a query block
+------------------------------------
+
+``formal/kblocks_check.sv`` counts the block commands on the sequencer's downlink output, the
+beats that the tiles read as a query block from the first-block flag to the last-block flag.
+It proves by induction (depth 4), for every input sequence after a reset, that the first-block
+flag comes on a block command exactly when it opens a query block, and that no query block
+runs past 256 block commands without the last-block flag. The sequencer's own block counter,
+which forms both flags, is held to the count of commands sent, one cycle ahead of the downlink
+register, and to the job's key-block count. A copy that allows at most three block commands
+a query block fails by bounded search::
+
+    kblocks prove   DONE (PASS, rc=0), 1 s
+    kblocks tight   DONE (FAIL, rc=2), 4 s, at the bound's assertion
+
+``make prove-survivors`` now ends::
+
+    prove-survivors: the cone of mutant 13 reaches no control sink before y, and the uncut cone is refused
+    prove-survivors: nineteen properties proved, and the chain's differing case reached
+    prove-survivors: nineteen properties proved, and their twenty tightened or loosened copies refused
 
 What failed or went unchecked
 -----------------------------
@@ -90,8 +113,13 @@ What failed or went unchecked
   outside the units.
 * Data selects inside the arithmetic units are allowed; what those units compute from their
   operands is what the unit proofs (R15, R19) show.
+* The key-block bound is proved on the sequencer's output. That the downlink stages and the
+  tile's command buffer pass the block commands on in order and unchanged is checked by the
+  benches, not proved.
+* The check of the enum states in ``kblocks_check`` names BLOCK_WAIT and BLOCK_COMMAND by their
+  numbers (5 and 6), since the frontend stops on a hierarchical enum name; with another pair
+  (4 and 5 was tried) the induction does not close.
 * The other premises of the chain proof stand as before, checked by the benches against the
   model and not proved on the array: a term reaches the rescale adder unchanged, a first key
-  block takes factor 0, a query block has at most 256 key blocks, the real row sum is at least
-  256, and no value overflows.
+  block takes factor 0, the real row sum is at least 256, and no value overflows.
 * Sign-off still counts mutant 13 as a survivor, since no bench can see it.
