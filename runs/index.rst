@@ -347,6 +347,19 @@ run that the record names, and from R10 on from the final DEF.
      - as R12, R14, R15
      - as R12, R14, R15
 
+   * - R22
+     - 0ea6eaa
+     - both
+     - ``make signoff RELEASE=1`` again from a clean clone, stopped before the ECO'd engine's
+       whole run; its slack gap traced to the extraction
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - as R12, R14, R15
+     - 0
+     - 0
+     - as R12, R14, R15
+
 Records:
 
 * ``r01_first_synthesis.rst``: first synthesis and placement of both levels at eight columns.
@@ -383,3 +396,6 @@ Records:
 * ``r21_mutant_cone.rst``: the cone check that engine mutant 13's change reaches no control
   signal, P value, maximum, term or other tile before the engine's y, and the proof of at most
   256 key blocks a query block at the sequencer.
+* ``r22_signoff_again.rst``: the whole sign-off runs of the tile, the engine and the ECO'd tile
+  again from a clean clone with their reports, and the slack gap after the ECO traced to the
+  extraction.
