@@ -57,10 +57,10 @@ for timing the engine with the tiles' netlists.
    * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - Parasitics from the updated extraction rules. The kit's rules hold one process corner,
        so the three files hold the same extraction under each corner's name. They come from
-       the layout tool's extraction, which on the engine before the ECO read 7 to 9% more wire
-       capacitance than the extraction that sign-off runs on the same layout and rules
-       (R20), so timing on them is pessimistic for setup and optimistic for hold against
-       sign-off's.
+       the layout tool's extraction, which on the engine read 7 to 9% more wire capacitance
+       than the extraction that sign-off runs on the same layout and rules, before the ECO
+       (R20) and on the ECO'd engine that these views describe (7.4%, R22), so timing on them
+       is pessimistic for setup and optimistic for hold against sign-off's.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - Constraints of each mode as sign-off reads them, written out on the routed layout with
        the port budgets as plain delays.
