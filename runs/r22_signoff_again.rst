@@ -67,7 +67,8 @@ The slack gap after the ECO
 
 R20 traced the gap between the project's slack and sign-off's on the engine before the ECO.
 With sign-off's parasitics of the ECO'd engine at hand, ``make trace-parasitics
-CHECK_LAYOUTS=eco`` (commit d1e77e5) timed the ECO'd engine's database twice, with the ECO'd
+CHECK_LAYOUTS=eco`` (commit d1e77e5), with ``TRACE_SIGNOFF_SPEF`` naming the parasitics of the
+run above in place of the whole run's, timed the ECO'd engine's database twice, with the ECO'd
 tile's views, and compared the extractions, the layout tool's and OpenROAD's from the updated
 kit's rules::
 
