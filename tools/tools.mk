@@ -25,3 +25,9 @@ lay_out = $(call layout_script,$(1)) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 simulate = poppy sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1 \
   && tail -1 $(4) | grep -qx 'BENCH PASS' \
   || { tail -20 $(4); echo "bench: $(3) failed, see $(4)"; exit 1; }
+
+# Run one bench run with a parameter of the bench's top set, such as its column count
+# $(call simulate_with,FILE_LIST,TOP,PLUSARGS,LOG,NAME=VALUE)
+simulate_with = poppy sim -f $(1) --top $(2) --seed 1 -G $(5) $(3) > $(4) 2>&1 \
+  && tail -1 $(4) | grep -qx 'BENCH PASS' \
+  || { tail -20 $(4); echo "bench: $(3) $(5) failed, see $(4)"; exit 1; }
