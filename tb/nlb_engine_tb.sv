@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module nlb_engine_tb;
+module nlb_engine_tb #(
+  parameter int COLUMNS = 2
+);
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -97,7 +99,9 @@ module nlb_engine_tb;
   logic out_ready = 1'b0;
   wire [71:0] scan_out;
 
-  nlb_engine dut (
+  nlb_engine #(
+    .NLB_COLUMNS(COLUMNS)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),

@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module nlb_tile_tb;
+module nlb_tile_tb #(
+  parameter int COLUMNS = 2
+);
 
   // Downlink kinds
   localparam logic [3:0] DN_CMD = 4'd0;
@@ -85,7 +87,9 @@ module nlb_tile_tb;
   logic [31:0] rmax_in = '0;
   wire [15:0] scan_out;
 
-  nlb_tile dut (
+  nlb_tile #(
+    .NLB_COLUMNS(COLUMNS)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
