@@ -2,9 +2,7 @@
 
 `timescale 1ns/1ps
 
-module nlb_engine_tb #(
-  parameter int COLUMNS = 2
-);
+module nlb_engine_tb;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -99,9 +97,7 @@ module nlb_engine_tb #(
   logic out_ready = 1'b0;
   wire [71:0] scan_out;
 
-  nlb_engine #(
-    .NLB_COLUMNS(COLUMNS)
-  ) dut (
+  nlb_engine dut (
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),

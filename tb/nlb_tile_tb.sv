@@ -2,9 +2,7 @@
 
 `timescale 1ns/1ps
 
-module nlb_tile_tb #(
-  parameter int COLUMNS = 2
-);
+module nlb_tile_tb;
 
   // Downlink kinds
   localparam logic [3:0] DN_CMD = 4'd0;
@@ -87,9 +85,7 @@ module nlb_tile_tb #(
   logic [31:0] rmax_in = '0;
   wire [15:0] scan_out;
 
-  nlb_tile #(
-    .NLB_COLUMNS(COLUMNS)
-  ) dut (
+  nlb_tile dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
