@@ -26,8 +26,8 @@ simulate = poppy sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1 \
   && tail -1 $(4) | grep -qx 'BENCH PASS' \
   || { tail -20 $(4); echo "bench: $(3) failed, see $(4)"; exit 1; }
 
-# Run one bench run with a parameter of the bench's top set, such as its column count
-# $(call simulate_with,FILE_LIST,TOP,PLUSARGS,LOG,NAME=VALUE)
-simulate_with = poppy sim -f $(1) --top $(2) --seed 1 -G $(5) $(3) > $(4) 2>&1 \
+# Run one bench run beside a second top that sets a parameter, such as the column count
+# $(call simulate_with,FILE_LIST,TOPS,PLUSARGS,LOG,NAME=VALUE)
+simulate_with = poppy sim -f $(1) $(foreach top,$(2),--top $(top)) --seed 1 -G $(5) $(3) > $(4) 2>&1 \
   && tail -1 $(4) | grep -qx 'BENCH PASS' \
   || { tail -20 $(4); echo "bench: $(3) $(5) failed, see $(4)"; exit 1; }
