@@ -42,7 +42,7 @@ CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(P
 
 .PHONY: synth-tile synth-engine place-tile place-engine route-tile route-engine early-tile early-engine \
   record-images bump-sources pin-order check-floorplan test-check-floorplan check-ready-reset test-check-ready-reset test-model function-tile \
-  function-engine four-state-tile four-state-engine ci ci-function ci-layout ci-layout-signoff ci-layout-own layout-checks-tile \
+  function-engine four-state-tile four-state-engine bench-short-reset ci ci-function ci-layout ci-layout-signoff ci-layout-own layout-checks-tile \
   layout-checks-engine signoff project-checks views prove-survivors lint test-lint FORCE
 
 synth-tile: $(TILE_DIR)/synth.v
@@ -253,6 +253,22 @@ four-state-tile:
 	$(call four_state_bench,nlb_tile)
 four-state-engine:
 	$(call four_state_bench,nlb_engine)
+
+# Short core resets in mid-job at two and eight columns, each followed by a rerun of the job
+# The offsets from START cover the cycles in which a reset of one to three edges meets a
+# row-max exchange of the attend job, every 512 cycles at eight columns.
+SHORT_RESET_DIR := $(BUILD)/bench_short_reset
+SHORT_RESET_FILES := $(SHORT_RESET_DIR)/files.f
+bench-short-reset:
+	@mkdir -p $(SHORT_RESET_DIR)
+	python3 flow/bench_runs.py designs/nlb_engine.json files > $(SHORT_RESET_FILES)
+	@echo "bench: short core resets at 2 columns"
+	$(call simulate_with,$(SHORT_RESET_FILES),nlb_engine_tb,+test=short_reset +reset_first=3124 +reset_last=3143,$(SHORT_RESET_DIR)/columns_2.log,COLUMNS=2)
+	@echo "bench: short core resets at 8 columns, first exchange"
+	$(call simulate_with,$(SHORT_RESET_FILES),nlb_engine_tb,+test=short_reset +reset_first=1339 +reset_last=1358,$(SHORT_RESET_DIR)/columns_8_first.log,COLUMNS=8)
+	@echo "bench: short core resets at 8 columns, later exchanges"
+	$(call simulate_with,$(SHORT_RESET_FILES),nlb_engine_tb,+test=short_reset +reset_first=1624 +reset_last=1643 +reset_every=512 +reset_windows=7,$(SHORT_RESET_DIR)/columns_8_later.log,COLUMNS=8)
+	@echo "bench-short-reset: every run passed"
 
 # Layout checks of sign-off on the routed levels
 # Constraints, exceptions, macros, supply, routing and slack, each held against signoff/pending.

@@ -78,7 +78,7 @@
       "+test=stream_ahead",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=start_reset",
+      "+test=start_reset +reset_first=3133 +reset_last=3134",
       "+test=status_in_reset",
       "+test=apb_errors",
       "+test=egress_stall",

@@ -1211,6 +1211,74 @@ module nlb_engine_tb #(
     run_jobs(0, first_output_job());
   endtask
 
+  // Hold rst_n low for a number of rising edges, from a number of core cycles after now
+  task automatic pulse_core_reset(input int offset, input int edges);
+    repeat (offset) @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+  endtask
+
+  // Run: rst_n low for one to three edges at each offset from START of the attend job, and the
+  // job rerun after each reset. The offsets are +reset_first to +reset_last, repeated
+  // +reset_windows times every +reset_every cycles.
+  task automatic run_short_reset();
+    int attend;
+    int first;
+    int last;
+    int every;
+    int windows;
+    int most_edges;
+    int pulses;
+    longint case_cycles;
+    attend = last_output_job();
+    if (job_kind[attend] != KIND_ATTEND || job_count[attend] != 0) begin
+      fail("the case does not end on an attend job of one query block and one key block");
+      return;
+    end
+    if (!$value$plusargs("reset_first=%d", first) || !$value$plusargs("reset_last=%d", last)) begin
+      fail("short_reset needs +reset_first and +reset_last");
+      return;
+    end
+    if (!$value$plusargs("reset_every=%d", every))
+      every = 0;
+    if (!$value$plusargs("reset_windows=%d", windows))
+      windows = 1;
+    if (!$value$plusargs("reset_edges=%d", most_edges))
+      most_edges = 3;
+
+    // Load the weights, with the whole case's allowance for each pass through it
+    case_cycles = watchdog_cycles;
+    watchdog_cycles = cycle + case_cycles;
+    rewind_case(0);
+    run_jobs(0, attend - 1);
+
+    // Reset the attend job at each offset, then run it whole
+    pulses = 0;
+    for (int w = 0; w < windows; w++)
+      for (int offset = first + w * every; offset <= last + w * every; offset++)
+        for (int edges = 1; edges <= most_edges; edges++) begin
+          watchdog_cycles += offset + 4 * (3000 + 4200) + 4 * (job_in[attend] + job_out[attend]);
+          start_job(attend);
+          pulse_core_reset(offset, edges);
+          $display("rst_n low for %0d edges from %0d cycles after START, released at cycle %0d", edges, offset,
+                   cycle);
+          expect_aborted();
+          rewind_case(attend);
+          run_jobs(attend, attend);
+          rewind_case(attend);
+          pulses++;
+        end
+    $display("%0d short core resets, each followed by a correct job", pulses);
+
+    // Rerun the whole case
+    watchdog_cycles = cycle + case_cycles;
+    rewind_case(0);
+    run_jobs(0, job_total - 1);
+  endtask
+
   // Run: STATUS read while the core is held in reset
   task automatic run_status_in_reset();
     logic [31:0] rdata;
@@ -1363,6 +1431,8 @@ module nlb_engine_tb #(
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     case_dir = {"tests/cases/engine/", test_name == "y_rounding" ? "core_reset" : test_name};
+    if (test_name == "short_reset")
+      case_dir = "tests/cases/engine/core_reset";
     $display("run %s, core clock %0.3f ns", test_name, period_ns);
     load_case();
     if (error_count > 0)
@@ -1395,7 +1465,12 @@ module nlb_engine_tb #(
         "core_reset": run_core_reset();
         "y_rounding": run_y_rounding();
         "apb_reset": run_apb_reset();
-        "start_reset": run_start_reset();
+        "start_reset": begin
+          run_start_reset();
+          if ($test$plusargs("reset_first="))
+            run_short_reset();
+        end
+        "short_reset": run_short_reset();
         "apb_errors": run_apb_errors();
         default: fail({"unknown run ", test_name});
       endcase
