@@ -434,12 +434,15 @@ module nlb_engine #(
 
   // check the row-max lockstep
   // The reduction has no flow control, so all four tiles must send their maxima in the same
-  // cycle, and the group maxima must be at every tile port three cycles later.
+  // cycle, and the group maxima must be at every tile port three cycles later. The tiles enter
+  // reset two cycles after the engine and can send maxima that the resetting stages drop, so the
+  // return is checked only where the engine was out of reset over all three cycles.
   assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     (tile_rmax_out_valid == 4'b0000) || (tile_rmax_out_valid == 4'b1111));
 
   assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    $past(tile_rmax_out_valid[0], 3) |-> (tile_rmax_in_valid == 4'b1111));
+    $past(tile_rmax_out_valid[0] && core_rst_n, 3) && $past(core_rst_n, 2) && $past(core_rst_n, 1)
+      |-> (tile_rmax_in_valid == 4'b1111));
 
   // uplink buffers
   logic [3:0]   head_valid;
