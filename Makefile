@@ -262,12 +262,13 @@ SHORT_RESET_FILES := $(SHORT_RESET_DIR)/files.f
 bench-short-reset:
 	@mkdir -p $(SHORT_RESET_DIR)
 	python3 flow/bench_runs.py designs/nlb_engine.json files > $(SHORT_RESET_FILES)
+	echo tb/nlb_engine_columns.sv >> $(SHORT_RESET_FILES)
 	@echo "bench: short core resets at 2 columns"
-	$(call simulate_with,$(SHORT_RESET_FILES),nlb_engine_tb,+test=short_reset +reset_first=3124 +reset_last=3143,$(SHORT_RESET_DIR)/columns_2.log,COLUMNS=2)
+	$(call simulate_with,$(SHORT_RESET_FILES),nlb_engine_tb nlb_engine_columns,+test=short_reset +reset_first=3124 +reset_last=3143,$(SHORT_RESET_DIR)/columns_2.log,COLUMNS=2)
 	@echo "bench: short core resets at 8 columns, first exchange"
-	$(call simulate_with,$(SHORT_RESET_FILES),nlb_engine_tb,+test=short_reset +reset_first=1339 +reset_last=1358,$(SHORT_RESET_DIR)/columns_8_first.log,COLUMNS=8)
+	$(call simulate_with,$(SHORT_RESET_FILES),nlb_engine_tb nlb_engine_columns,+test=short_reset +reset_first=1339 +reset_last=1358,$(SHORT_RESET_DIR)/columns_8_first.log,COLUMNS=8)
 	@echo "bench: short core resets at 8 columns, later exchanges"
-	$(call simulate_with,$(SHORT_RESET_FILES),nlb_engine_tb,+test=short_reset +reset_first=1624 +reset_last=1643 +reset_every=512 +reset_windows=7,$(SHORT_RESET_DIR)/columns_8_later.log,COLUMNS=8)
+	$(call simulate_with,$(SHORT_RESET_FILES),nlb_engine_tb nlb_engine_columns,+test=short_reset +reset_first=1624 +reset_last=1643 +reset_every=512 +reset_windows=7,$(SHORT_RESET_DIR)/columns_8_later.log,COLUMNS=8)
 	@echo "bench-short-reset: every run passed"
 
 # Layout checks of sign-off on the routed levels
