@@ -42,7 +42,7 @@ CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(P
 
 .PHONY: synth-tile synth-engine place-tile place-engine route-tile route-engine early-tile early-engine \
   record-images bump-sources pin-order check-floorplan test-check-floorplan check-ready-reset test-check-ready-reset test-model function-tile \
-  function-engine four-state-tile four-state-engine ci ci-function ci-layout ci-layout-signoff ci-layout-own layout-checks-tile \
+  function-engine bench-start-cut four-state-tile four-state-engine ci ci-function ci-layout ci-layout-signoff ci-layout-own layout-checks-tile \
   layout-checks-engine signoff project-checks views prove-survivors lint test-lint FORCE
 
 synth-tile: $(TILE_DIR)/synth.v
@@ -236,6 +236,14 @@ function-tile:
 	signoff run signoff/nlb_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/nlb_tile.function
 function-engine:
 	signoff run signoff/nlb_engine.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/nlb_engine.function
+
+# A START cut by presetn, over core clock periods, clock stops and reset phases
+START_CUT_DIR := $(BUILD)/bench_start_cut
+bench-start-cut:
+	@mkdir -p $(START_CUT_DIR)
+	python3 flow/bench_runs.py designs/nlb_engine.json files > $(START_CUT_DIR)/files.f
+	$(call simulate,$(START_CUT_DIR)/files.f,nlb_engine_tb,+test=start_cut,$(START_CUT_DIR)/start_cut.log)
+	@grep 'cut START:' $(START_CUT_DIR)/start_cut.log
 
 # Every bench run of a level in the four-state simulator
 # $(call four_state_bench,LEVEL)

@@ -75,6 +75,7 @@ module nlb_engine_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
   logic test_mode = 1'b0;
+  bit clk_stop = 1'b0;
 
   // APB
   logic apb_sel = 1'b0;
@@ -231,7 +232,14 @@ module nlb_engine_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.952;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_stop && !clk) begin
+        wait (!clk_stop);
+        #(period_ns / 2.0);
+      end
+      clk = ~clk;
+    end
   end
 
   // The APB clock starts out of phase with the core clock.
@@ -1207,6 +1215,199 @@ module nlb_engine_tb;
     run_jobs(0, first_output_job());
   endtask
 
+  // START cut by presetn: trials run and trials failed
+  int cut_trials = 0;
+  int cut_failures = 0;
+
+  // One START of job j whose access cycle meets presetn. The core clock runs at clk_ns, its first
+  // rising edge clk_ns / 2 + clk_phase_ns after a pclk edge, and the START begins wait_cycles pclk
+  // cycles later than it would at once, which moves the reset against the status handshake. presetn
+  // falls reset_ns into the access cycle and is low for reset_edges pclk edges. With stop_cycles at
+  // 0 or more, clk stops after that many rising edges past the end of the START and runs again
+  // restart_ns after the restart_cycles-th pclk edge after presetn rises.
+  task automatic cut_start_trial(input int j, input real clk_ns, input real clk_phase_ns, input int wait_cycles,
+                                 input real reset_ns, input int reset_edges, input int stop_cycles,
+                                 input int restart_cycles, input real restart_ns, input bit must_run);
+    logic [31:0] status;
+    int errors_before;
+    int in_first;
+    int out_first;
+    bit busy_first;
+    string setting;
+
+    setting = $sformatf("clk %0.3f ns phase %0.2f ns, wait %0d, presetn at %0.1f ns for %0d edges", clk_ns,
+                        clk_phase_ns, wait_cycles, reset_ns, reset_edges);
+    if (stop_cycles >= 0)
+      setting = {setting, $sformatf(", clk stopped after %0d cycles until %0d pclk cycles after presetn",
+                                    stop_cycles, restart_cycles)};
+    errors_before = error_count;
+    cut_trials++;
+    if (watchdog_cycles < cycle + 60000)
+      watchdog_cycles = cycle + 60000;
+    in_first = job_in_first[j];
+    out_first = job_out_first[j];
+    rewind_case(j);
+
+    // Set the core clock and its phase against pclk
+    clk_stop = 1'b1;
+    #(2.0 * period_ns + 1.0);
+    period_ns = clk_ns;
+    @(posedge pclk);
+    #(clk_phase_ns);
+    clk_stop = 1'b0;
+    apb_write_ok(ADDR_JOB, job_kind[j]);
+    apb_write_ok(ADDR_COUNT, job_count[j]);
+    repeat (wait_cycles) @(posedge pclk);
+
+    // Drive the START, with presetn falling within its access cycle
+    @(posedge pclk);
+    #(APB_HOLD);
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = 1'b1;
+    apb_addr = ADDR_CTRL;
+    apb_wdata = 32'd1;
+    apb_strb = 4'h1;
+    @(posedge pclk);
+    #(APB_HOLD);
+    apb_enable = 1'b1;
+    #(reset_ns - APB_HOLD);
+    presetn = 1'b0;
+    @(posedge pclk);
+    if (apb_ready !== 1'b1 || apb_slverr !== 1'b0)
+      fail($sformatf("START with presetn in its access cycle did not complete with SLVERR 0 (%s)", setting));
+    in_allowed = in_first + job_in[j];
+    out_allowed = out_first + job_out[j];
+    irq_enable = 1'b0;
+    if (stop_cycles >= 0)
+      fork
+        begin
+          repeat (stop_cycles) @(posedge clk);
+          clk_stop = 1'b1;
+        end
+      join_none
+    #(APB_HOLD);
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+
+    // Release presetn at the phase at which it fell
+    if (reset_edges > 1) begin
+      repeat (reset_edges - 1) @(posedge pclk);
+      #(reset_ns);
+    end
+    else
+      #(reset_ns - APB_HOLD);
+    presetn = 1'b1;
+
+    // Restart the core clock while STATUS is polled
+    if (stop_cycles >= 0)
+      fork
+        begin
+          wait (clk_stop);
+          repeat (restart_cycles) @(posedge pclk);
+          #(restart_ns);
+          clk_stop = 1'b0;
+        end
+      join_none
+
+    // Read STATUS until the first read with SNAP_VALID
+    apb_in_reset_run = 1'b1;
+    apb_read_ok(ADDR_STATUS, status);
+    apb_in_reset_run = 1'b0;
+    if (status[SNAP_VALID] !== 1'b1)
+      poll_status(SNAP_VALID, status);
+    busy_first = status[BUSY];
+    if (status[DONE] !== 1'b0 || status[ABORTED] !== 1'b0 || status[ERROR] !== 1'b0)
+      fail($sformatf("STATUS 0x%02h in the first snapshot after presetn (%s)", status, setting));
+    if (must_run && !busy_first)
+      fail($sformatf("BUSY is 0 in the first snapshot after a START at the rated clocks (%s)", setting));
+
+    // A cut START shown as BUSY runs its whole job, and nothing reports its end
+    if (busy_first) begin
+      poll_idle(status);
+      if (in_ptr != in_first + job_in[j] || out_ptr != out_first + job_out[j])
+        fail($sformatf("job %0d shown as BUSY after presetn ended after %0d of %0d input and %0d of %0d output beats (%s)",
+                       j, in_ptr - in_first, job_in[j], out_ptr - out_first, job_out[j], setting));
+      if (status[DONE] !== 1'b0 || status[ABORTED] !== 1'b0)
+        fail($sformatf("STATUS 0x%02h reports a job started before presetn (%s)", status, setting));
+    end
+
+    // A cut START shown idle never starts, so the next job is started at once
+    else begin
+      if (in_ptr != in_first || out_ptr != out_first)
+        fail($sformatf("job %0d took %0d input beats and sent %0d output beats while BUSY read 0 (%s)", j,
+                       in_ptr - in_first, out_ptr - out_first, setting));
+      in_allowed = in_ptr;
+      out_allowed = out_ptr;
+      rewind_case(0);
+      run_jobs(0, 0);
+    end
+
+    // The next job computes with the weights loaded before
+    rewind_case(j);
+    run_jobs(j, j);
+    $display("cut START trial %0d, %s: BUSY %0b in the first snapshot, %s", cut_trials, setting, busy_first,
+             error_count > errors_before ? "FAILED" : "passed");
+
+    // Reset both domains and reload the weights after a failed trial
+    if (error_count > errors_before) begin
+      cut_failures++;
+      reset_both();
+      rewind_case(0);
+      run_jobs(0, 0);
+    end
+  endtask
+
+  // Run: a START cut by presetn, at several core clock periods and phases, and with the core clock
+  // stopped across the reset. The sample takes a few of the sweep's trials.
+  task automatic run_start_cut(input bit sweep);
+    real periods [];
+    real phases [];
+    real rated_ns;
+    int j;
+    j = first_output_job();
+    if (job_kind[0] != KIND_WEIGHTS || job_kind[j] != KIND_PROJECT) begin
+      fail("the case has no load weights job followed by a project job");
+      return;
+    end
+    rated_ns = period_ns;
+    rewind_case(0);
+    run_jobs(0, 0);
+
+    // Clock running, presetn low for two pclk cycles
+    if (sweep) begin
+      periods = '{0.952, 4.0, 5.0, 6.4, 8.3, 10.0, 12.5, 16.7};
+      phases = '{0.0, 0.25, 0.5, 0.75};
+      foreach (periods[p])
+        foreach (phases[f])
+          foreach (phases[r])
+            cut_start_trial(j, periods[p], phases[f] * periods[p], r, 2.0 + 9.0 * phases[r], 2, -1, 0, 0.0,
+                            periods[p] == rated_ns);
+    end
+    else
+      cut_start_trial(j, 5.0, 0.0, 0, 5.0, 2, -1, 0, 0.0, 1'b0);
+
+    // Clock stopped across the reset
+    if (sweep) begin
+      periods = '{rated_ns, 5.0, 8.3};
+      foreach (periods[p])
+        for (int stop = 0; stop <= 3; stop++)
+          for (int edges = 1; edges <= 3; edges++)
+            for (int restart = 2; restart <= 8; restart++)
+              for (int w = 0; w < 10; w++)
+                cut_start_trial(j, periods[p], 0.5 * (w % 2) * periods[p], w, 3.0 + 4.0 * (w % 2), edges, stop,
+                                restart, 2.0 + 5.0 * (w % 2), 1'b0);
+    end
+    else begin
+      cut_start_trial(j, rated_ns, 0.0, 1, 3.0, 1, 1, 4, 2.0, 1'b0);
+      cut_start_trial(j, 8.3, 0.0, 7, 3.0, 1, 1, 2, 2.0, 1'b0);
+    end
+
+    period_ns = rated_ns;
+    $display("cut START: %0d trials, %0d failed", cut_trials, cut_failures);
+  endtask
+
   // Run: STATUS read while the core is held in reset
   task automatic run_status_in_reset();
     logic [31:0] rdata;
@@ -1359,6 +1560,8 @@ module nlb_engine_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     case_dir = {"tests/cases/engine/", test_name == "y_rounding" ? "core_reset" : test_name};
+    if (test_name == "start_cut")
+      case_dir = "tests/cases/engine/corners";
     $display("run %s, core clock %0.3f ns", test_name, period_ns);
     load_case();
     if (error_count > 0)
@@ -1391,7 +1594,11 @@ module nlb_engine_tb;
         "core_reset": run_core_reset();
         "y_rounding": run_y_rounding();
         "apb_reset": run_apb_reset();
-        "start_reset": run_start_reset();
+        "start_reset": begin
+          run_start_reset();
+          run_start_cut(1'b0);
+        end
+        "start_cut": run_start_cut(1'b1);
         "apb_errors": run_apb_errors();
         default: fail({"unknown run ", test_name});
       endcase
