@@ -12,6 +12,7 @@ module nlb_cfg_cdc (
   input  logic        rst_n,
   input  logic        core_busy,
   output logic        core_start,
+  output logic        core_pending,
   output logic [1:0]  core_kind,
   output logic [15:0] core_count
 );
@@ -28,14 +29,19 @@ module nlb_cfg_cdc (
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       request <= 1'b0;
-      hold_kind <= 2'd0;
-      hold_count <= 16'd0;
     end else if (apb_start) begin
       request <= 1'b1;
-      hold_kind <= apb_kind;
-      hold_count <= apb_count;
     end else if (request && ack_apb) begin
       request <= 1'b0;
+    end
+  end
+
+  // The job fields have no reset, because a request that presetn cut can still be taken by the
+  // core. A new START is refused until then, so the fields change only when no request is pending.
+  always_ff @(posedge pclk) begin
+    if (apb_start) begin
+      hold_kind <= apb_kind;
+      hold_count <= apb_count;
     end
   end
 
@@ -56,6 +62,7 @@ module nlb_cfg_cdc (
 
   // take the snapshot once the core is out of reset and idle
   assign take = rst_n & request_core & ~ack & ~core_busy;
+  assign core_pending = request_core & ~ack;
 
   // Acknowledge a request seen during a core reset without starting a job, so a START cut by
   // the reset is never run late.

@@ -57,6 +57,8 @@ module nlb_engine #(
   logic        snap_busy;
   logic        snap_fresh;
   logic        core_start;
+  logic        core_pending;
+  logic        snapshot_busy;
   logic [1:0]  core_kind;
   logic [15:0] core_count;
   logic        core_busy;
@@ -97,9 +99,14 @@ module nlb_engine #(
     .rst_n(core_rst_n),
     .core_busy(core_busy),
     .core_start(core_start),
+    .core_pending(core_pending),
     .core_kind(core_kind),
     .core_count(core_count)
   );
+
+  // The sequencer raises busy a cycle after the start, so the snapshot also counts a start that
+  // is taken or about to be.
+  assign snapshot_busy = core_busy | core_start | core_pending;
 
   nlb_status_cdc u_status_cdc (
     .pclk(pclk),
@@ -109,7 +116,7 @@ module nlb_engine #(
     .apb_fresh(snap_fresh),
     .clk(clk),
     .rst_n(core_rst_n),
-    .core_busy(core_busy),
+    .core_busy(snapshot_busy),
     .core_fresh(core_fresh)
   );
 

@@ -15,6 +15,7 @@ module nlb_status_cdc (
   logic       request;
   logic       ack_apb;
   logic       arrive;
+  logic       answered;
   logic       request_core;
   logic       ack;
   logic [1:0] snapshot;
@@ -32,15 +33,19 @@ module nlb_status_cdc (
 
   assign arrive = request & ack_apb;
 
-  // capture the snapshot held by the core
+  // Drop the first snapshot after reset, because the core can answer it from a request made
+  // before the reset, and in the same cycles take a configuration request that the reset cut.
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       apb_landed <= 1'b0;
+      answered <= 1'b0;
     end else begin
-      apb_landed <= arrive;
+      apb_landed <= arrive & answered;
+      answered <= answered | arrive;
     end
   end
 
+  // capture the snapshot held by the core
   always_ff @(posedge pclk) begin
     if (arrive) begin
       apb_busy <= snapshot[1];
