@@ -129,7 +129,9 @@ Clocks and port budgets
 The budgets count from the mean clock arrival at the block's registers, so the shared buffer
 must launch and capture the stream signals in registers next to the edge. The block's clock
 insertion delay is part of its Liberty view. The two clocks have no phase relation, and every
-crossing between them goes through the block's own synchronizers.
+crossing between them goes through the block's own synchronizers. Either clock can stop outside
+reset and start again at any time, and either can run slower than its rated period, in any ratio
+to the other.
 
 
 Resets

@@ -308,7 +308,7 @@ ignore ``apb_strb``. Reserved bits read 0 and ignore writes.
      - SNAP_VALID
      - RO
      - 0
-     - A core snapshot has landed since the APB domain's reset
+     - Two core snapshots have landed since the APB domain's reset
    * -
      -
      - 4
@@ -360,11 +360,12 @@ the core had started it. START does not clear DONE, ABORTED or ERROR.
 **Status snapshots.** The APB domain asks the core domain for a snapshot of its state after its
 own reset, and again each time a snapshot lands. The core answers at any time it is out of reset,
 also in its first cycles after a reset, so a snapshot lands every few ``pclk`` cycles. A snapshot
-holds two bits, busy and fresh (no job has started since the core's reset). Once a START is
-acknowledged, the second snapshot to land after the acknowledge decides the outcome: fresh set
-gives ABORTED, busy clear gives DONE, and otherwise the next snapshot decides. Until the first
-snapshot after ``presetn`` has landed, SNAP_VALID is 0, the snapshot's part of BUSY reads 0 and
-START is refused. A STATUS read never waits.
+holds two bits, busy (the core runs a job or is taking a START) and fresh (no job has started
+since the core's reset). Once a START is acknowledged, the second snapshot to land after the
+acknowledge decides the outcome: fresh set gives ABORTED, busy clear gives DONE, and otherwise the
+next snapshot decides. The first snapshot to land after ``presetn`` is discarded, because the core
+can answer it for a request made before the reset. Until the second one has landed, SNAP_VALID is
+0, the snapshot's part of BUSY reads 0 and START is refused. A STATUS read never waits.
 
 Because the outcome is read from snapshots, a job that ends a few cycles before a core reset can
 be reported ABORTED although all its output was sent.
@@ -828,12 +829,14 @@ reset is acknowledged without starting a job, and the job is reported ABORTED.
 
 **APB reset alone (presetn).** Every register returns to its reset value, so DONE, ABORTED,
 ERROR, IRQ_EN and SNAP_VALID read 0 and ``apb_irq`` is 0 from the edge after ``apb_ready`` falls.
-A core job keeps running, and nothing reports its end. Until the first snapshot lands, BUSY reads
-0, SNAP_VALID reads 0 and START is refused. Once it lands, BUSY shows whether the core is still
-busy, and you can start a new job when BUSY reads 0. A START whose request had not been
-acknowledged when the reset came may or may not start its job in the core, and such a job is
-shown only as BUSY. An APB transfer whose access cycle meets the reset waits with ``apb_ready`` at
-0 and completes after the release against the reset values.
+A core job keeps running, and nothing reports its end. START is refused until SNAP_VALID is set
+(see Status snapshots). From then on, BUSY shows whether the core is still busy, and you can start
+a new job when BUSY reads 0. At the rated clocks an accepted START always starts its job unless
+the core is in reset, also when ``presetn`` falls in its access cycle. With ``clk`` slower than its
+rated period, or with a clock stopped, a START whose request had not been acknowledged when the
+reset came may or may not start its job. Such a job is shown only as BUSY, at the latest from the
+first STATUS read with SNAP_VALID set. If that read shows BUSY at 0, the job never starts. An APB transfer whose access cycle meets the reset waits with ``apb_ready`` at 0 and
+completes after the release against the reset values.
 
 **First access after a reset.** A transfer whose access cycle is the first cycle with
 ``apb_ready`` at 1 completes in that cycle, even when its setup cycle fell within the reset. After
