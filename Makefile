@@ -42,7 +42,7 @@ CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(P
 
 .PHONY: synth-tile synth-engine place-tile place-engine route-tile route-engine early-tile early-engine \
   record-images bump-sources pin-order check-floorplan test-check-floorplan check-ready-reset test-check-ready-reset test-model function-tile \
-  function-engine four-state-tile four-state-engine ci ci-function ci-layout ci-layout-signoff ci-layout-own layout-checks-tile \
+  function-engine bench-handover four-state-tile four-state-engine ci ci-function ci-layout ci-layout-signoff ci-layout-own layout-checks-tile \
   layout-checks-engine signoff project-checks views prove-survivors lint test-lint FORCE
 
 synth-tile: $(TILE_DIR)/synth.v
@@ -236,6 +236,47 @@ function-tile:
 	signoff run signoff/nlb_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/nlb_tile.function
 function-engine:
 	signoff run signoff/nlb_engine.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/nlb_engine.function
+
+# Key-block handover in the four-state simulator, at two and eight columns
+# A phase is 32 ceil(64 / C) cycles. The tile runs deliver the next OP_BLOCK at every cycle from
+# half a phase to two and a half phases after the K credit of the block before. The engine runs
+# pause the sender before the first K or V beat of a key block for lengths around the phase in
+# which the tile takes that block, and offer the stream at about the share of cycles that the
+# array consumes. In an attend job of NK key blocks, the first K beat of key block k of query
+# block q is input beat (96 + 512 NK) q + 96 + 512 k, and its first V beat comes 256 later.
+HANDOVER_DIR := $(BUILD)/bench_handover
+HANDOVER_PERIOD := +period_ns=0.952
+handover_tile = $(call simulate_with,$(HANDOVER_DIR)/tile.f,nlb_tile_tb nlb_tile_columns,$(1) $(HANDOVER_PERIOD),\
+  $(HANDOVER_DIR)/$(2).log,COLUMNS=$(3))
+handover_engine = $(call simulate_with,$(HANDOVER_DIR)/engine.f,nlb_engine_tb nlb_engine_columns,$(1) $(HANDOVER_PERIOD),\
+  $(HANDOVER_DIR)/$(2).log,COLUMNS=$(3))
+
+bench-handover:
+	@mkdir -p $(HANDOVER_DIR)
+	( python3 flow/bench_runs.py designs/nlb_tile.json files; echo tb/nlb_tile_columns.sv ) > $(HANDOVER_DIR)/tile.f
+	( python3 flow/bench_runs.py designs/nlb_engine.json files; echo tb/nlb_engine_columns.sv ) > $(HANDOVER_DIR)/engine.f
+	@echo "bench-handover: tile, OP_BLOCK at every offset"
+	$(call handover_tile,+test=handover +offset_first=512 +offset_last=2560,tile_offsets_2,2)
+	$(call handover_tile,+test=handover +offset_first=128 +offset_last=640,tile_offsets_8,8)
+	@echo "bench-handover: engine, sender pauses at two columns"
+	$(call handover_engine,+test=sender_pause +pause_beat=1888 +pause_cycles=16800 +pause_last=18000 +pause_step=50,pause_v3_2,2)
+	@echo "bench-handover: engine, sender pauses at eight columns"
+	$(call handover_engine,+test=sender_pause +pause_beat=864 +pause_cycles=3300 +pause_last=3700 +pause_step=20,pause_v1_8,8)
+	$(call handover_engine,+test=sender_pause +pause_beat=1376 +pause_cycles=3700 +pause_last=4100 +pause_step=20,pause_v2_8,8)
+	$(call handover_engine,+test=sender_pause +pause_beat=1888 +pause_cycles=3700 +pause_last=4160 +pause_step=20,pause_v3_8,8)
+	$(call handover_engine,+test=sender_pause +pause_beat=2144 +pause_cycles=6800 +pause_last=7200 +pause_step=20,pause_k4_8,8)
+	$(call handover_engine,+test=sender_pause_two +pause_beat=608 +pause_cycles=3300 +pause_last=3700 +pause_step=50,pause_two_q0_k1_8,8)
+	$(call handover_engine,+test=sender_pause_two +pause_beat=864 +pause_cycles=3300 +pause_last=3700 +pause_step=50,pause_two_q0_v1_8,8)
+	$(call handover_engine,+test=sender_pause_two +pause_beat=1728 +pause_cycles=3300 +pause_last=3700 +pause_step=50,pause_two_q1_k1_8,8)
+	$(call handover_engine,+test=sender_pause_two +pause_beat=1984 +pause_cycles=3300 +pause_last=3700 +pause_step=50,pause_two_q1_v1_8,8)
+	@echo "bench-handover: engine, slow sender"
+	$(call handover_engine,+test=slow_sender +rate=300 +seed=1,slow_300_2,2)
+	$(call handover_engine,+test=slow_sender +rate=315 +seed=2,slow_315_2,2)
+	$(call handover_engine,+test=slow_sender +rate=330 +seed=3,slow_330_2,2)
+	$(call handover_engine,+test=slow_sender +rate=1200 +seed=4,slow_1200_8,8)
+	$(call handover_engine,+test=slow_sender +rate=1300 +seed=5,slow_1300_8,8)
+	$(call handover_engine,+test=slow_sender +rate=1350 +seed=8,slow_1350_8,8)
+	@echo "bench-handover: every run passed"
 
 # Every bench run of a level in the four-state simulator
 # $(call four_state_bench,LEVEL)

@@ -55,7 +55,8 @@
       "+test=uplink_pattern",
       "+test=far_maximum",
       "+test=equal_keys",
-      "+test=small_factors"
+      "+test=small_factors",
+      "+test=handover"
     ]
   },
   "spec": "doc/interface.rst",

@@ -222,6 +222,9 @@ ENGINE_CASES = {
     "egress_stall": (9, small_jobs(2)),
     "corners": (14, corner_jobs),
     "long_project": (16, project_jobs(LONG_PROJECT_GROUPS)),
+    "sender_pause": (17, attend_jobs(1, 6)),
+    "sender_pause_two": (18, attend_jobs(2, 2)),
+    "slow_sender": (19, attend_jobs(1, 8)),
 }
 
 # Tile cases take tile 0 of one engine job, given by seed, jobs and job index

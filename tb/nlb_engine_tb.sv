@@ -59,6 +59,15 @@ module nlb_engine_tb;
   // two columns, so that every tile finishes the first block and waits for the next command
   localparam int KEY_PAUSE_CYCLES = 20000;
 
+  // Sender pause before the first V beat of key block 3, and the share of cycles in which the slow
+  // sender offers a beat, in units of 10^-4, by default what the array consumes at two columns
+  // (512 beats in 16 phases of 1,024 cycles)
+  localparam int PAUSE_BEAT = Q_BEATS + RESIDUAL_BEATS + 3 * 2 * KEY_BEATS + KEY_BEATS;
+  localparam int PAUSE_CYCLES = 17400;
+  localparam int RATE_UNITS = 10000;
+  localparam int SLOW_RATE = 312;
+  localparam int SLOW_REPEATS = 3;
+
   // Bench limits
   localparam int IN_DEPTH = 16384;
   localparam int OUT_DEPTH = 4096;
@@ -160,6 +169,8 @@ module nlb_engine_tb;
   int pause_index = -1;
   int pause_left = 0;
   int rewind_job = 0;
+  int in_rate = 0;
+  longint last_accept_cycle = -1;
   int in_accept_cycle [IN_DEPTH];
 
   // Egress state
@@ -227,6 +238,14 @@ module nlb_engine_tb;
     return -1;
   endfunction
 
+  // Job that owns an input beat, or the last job for a beat beyond the case
+  function automatic int job_of_input(input int index);
+    for (int j = 0; j < job_total; j++)
+      if (index < job_in_first[j] + job_in[j])
+        return j;
+    return (job_total > 0) ? job_total - 1 : 0;
+  endfunction
+
   // Clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -244,7 +263,8 @@ module nlb_engine_tb;
   always @(posedge clk) begin
     cycle++;
     if (cycle == watchdog_cycles) begin
-      fail("watchdog: the run did not finish");
+      fail($sformatf("watchdog: the run did not finish, input beat %0d of job %0d waits from cycle %0d, %0d beats out",
+                     in_ptr - job_in_first[job_of_input(in_ptr)], job_of_input(in_ptr), last_accept_cycle, out_ptr));
       finish_bench();
     end
 
@@ -266,6 +286,7 @@ module nlb_engine_tb;
         fail($sformatf("input beat %0d was accepted before START of its job", in_ptr));
       if (in_ptr < IN_DEPTH)
         in_accept_cycle[in_ptr] = int'(cycle);
+      last_accept_cycle = cycle;
       in_ptr++;
     end
 
@@ -320,6 +341,8 @@ module nlb_engine_tb;
         in_valid <= 1'b0;
       end
       else if (!stream_on || (in_gaps && random_in_next() % 4 == 0))
+        in_valid <= 1'b0;
+      else if (in_rate > 0 && random_in_next() % RATE_UNITS >= in_rate)
         in_valid <= 1'b0;
       else begin
         in_valid <= 1'b1;
@@ -510,17 +533,8 @@ module nlb_engine_tb;
     out_total = out_sum;
 
     // Allow four times the cycles of the case's array work and streams, for reruns and stalls
-    for (int j = 0; j < job_total; j++) begin
-      int first;
-      int second;
-      first = (job_count[j] & 'hFF) + 1;
-      second = ((job_count[j] >> 8) & 'hFF) + 1;
-      if (job_kind[j] == KIND_PROJECT)
-        watchdog_cycles += 4 * 2000 * first;
-      if (job_kind[j] == KIND_ATTEND)
-        watchdog_cycles += 4 * first * (3000 + 4200 * second);
-    end
-    watchdog_cycles += 4 * longint'(in_sum) + 4 * longint'(out_sum);
+    for (int j = 0; j < job_total; j++)
+      watchdog_cycles += job_cycles(j);
     $display("case %s: %0d jobs, %0d input beats, %0d output beats", case_dir, job_total, in_total, out_total);
 
     // Check the files against the job table
@@ -539,6 +553,21 @@ module nlb_engine_tb;
         fail("out.hex is longer than jobs.hex says");
     end
   endtask
+
+  // Four times the cycles of a job's array work and streams
+  function automatic longint job_cycles(input int j);
+    longint cycles;
+    int first;
+    int second;
+    first = (job_count[j] & 'hFF) + 1;
+    second = ((job_count[j] >> 8) & 'hFF) + 1;
+    cycles = 4 * longint'(job_in[j]) + 4 * longint'(job_out[j]);
+    if (job_kind[j] == KIND_PROJECT)
+      cycles += 4 * 2000 * first;
+    if (job_kind[j] == KIND_ATTEND)
+      cycles += 4 * first * (3000 + 4200 * second);
+    return cycles;
+  endfunction
 
   // Value of an E4M3 code in units of 2^-9
   function automatic longint e4m3_units(input logic [7:0] code);
@@ -971,6 +1000,82 @@ module nlb_engine_tb;
     $display("span per key block, less the output work: %0d cycles", (span - ATTEND_OUTPUT_CYCLES) / key_blocks);
   endtask
 
+  // First attend job of the case
+  function automatic int first_attend_job();
+    for (int j = 0; j < job_total; j++)
+      if (job_kind[j] == KIND_ATTEND)
+        return j;
+    return -1;
+  endfunction
+
+  // Run: the sender pauses before an input beat of the attend job, +pause_beat (the first V beat of
+  // key block 3 by default), for +pause_cycles. With +pause_last and +pause_step the job is run
+  // again for each longer pause up to +pause_last.
+  task automatic run_sender_pause();
+    int attend;
+    int beat;
+    longint pause;
+    longint last;
+    longint step;
+    attend = first_attend_job();
+    if (attend < 0) begin
+      fail("the case has no attend job");
+      return;
+    end
+    if (!$value$plusargs("pause_beat=%d", beat))
+      beat = PAUSE_BEAT;
+    if (!$value$plusargs("pause_cycles=%d", pause))
+      pause = PAUSE_CYCLES;
+    if (!$value$plusargs("pause_last=%d", last))
+      last = pause;
+    if (!$value$plusargs("pause_step=%d", step))
+      step = 1;
+    if (beat >= job_in[attend] || step < 1) begin
+      fail($sformatf("pause at input beat %0d of %0d, step %0d", beat, job_in[attend], step));
+      return;
+    end
+    run_jobs(0, attend - 1);
+    for (; pause <= last; pause += step) begin
+      rewind_case(attend);
+      pause_index = job_in_first[attend] + beat;
+      pause_left = int'(pause);
+      watchdog_cycles = cycle + job_cycles(attend) + pause;
+      $display("sender pause of %0d cycles before input beat %0d of job %0d", pause, beat, attend);
+      run_jobs(attend, attend);
+    end
+  endtask
+
+  // Run: a steady sender that offers a beat in a share +rate of the cycles, by default the share
+  // that the array consumes, and the attend job run +repeats times
+  task automatic run_slow_sender();
+    int attend;
+    int repeats;
+    int unsigned seed;
+    attend = first_attend_job();
+    if (attend < 0) begin
+      fail("the case has no attend job");
+      return;
+    end
+    if (!$value$plusargs("rate=%d", in_rate))
+      in_rate = SLOW_RATE;
+    if (!$value$plusargs("repeats=%d", repeats))
+      repeats = SLOW_REPEATS;
+    if ($value$plusargs("seed=%d", seed) && seed != 0)
+      random_in = seed;
+    if (in_rate < 1 || in_rate > RATE_UNITS) begin
+      fail($sformatf("offer rate %0d out of range", in_rate));
+      return;
+    end
+    $display("slow sender: a beat offered in %0d of %0d cycles, %0d runs of job %0d", in_rate, RATE_UNITS, repeats,
+             attend);
+    run_jobs(0, attend - 1);
+    for (int i = 0; i < repeats; i++) begin
+      rewind_case(attend);
+      watchdog_cycles = cycle + job_cycles(attend) + longint'(job_in[attend]) * RATE_UNITS / in_rate;
+      run_jobs(attend, attend);
+    end
+  endtask
+
   // Run: rst_n pulsed in mid-ingress and in mid-egress, each followed by a rerun
   task automatic run_core_reset();
     int last;
@@ -1379,6 +1484,8 @@ module nlb_engine_tb;
           run_jobs(0, job_total - 1);
         end
         "long_project": run_jobs(0, job_total - 1);
+        "sender_pause", "sender_pause_two": run_sender_pause();
+        "slow_sender": run_slow_sender();
         "stream_ahead": run_jobs(0, job_total - 1);
         "egress_stall": begin
           in_gaps = 1'b1;

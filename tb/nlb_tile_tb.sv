@@ -55,6 +55,14 @@ module nlb_tile_tb;
   localparam int SMALL_FIRST_ROW = 2;
   localparam logic [31:0] SMALL_MAXIMA [SMALL_ROWS] = '{32'h4299_0000, 32'h429A_0000, 32'h42AE_0000, 32'h42AF_8000};
 
+  // Offsets after the K credit of a key block at which the handover run delivers the next OP_BLOCK
+  // by default, in quarters of an array phase: one early, two while PV(b,7) issues, and one late.
+  // A quarter phase is 256 cycles at most, at two columns.
+  localparam int HANDOVER_SAMPLES = 4;
+  localparam int HANDOVER_QUARTERS [HANDOVER_SAMPLES] = '{2, 5, 6, 10};
+  localparam longint QUARTER_CYCLES = 256;
+  localparam int MAX_BLOCKS = 64;
+
   // up_ready patterns, one bit per cycle, changed every 16 cycles and at every SUM window
   localparam logic [15:0] READY_PATTERNS [8] = '{16'h5555, 16'h9249, 16'h7777, 16'h0101, 16'h3333, 16'hFEFE,
                                                  16'h0F0F, 16'h8421};
@@ -179,6 +187,19 @@ module nlb_tile_tb;
   // First credit of each kind since the last release of rst_n
   longint first_credit_cycle [4];
 
+  // Handover run: offsets still to deliver, OP_BLOCK commands sent and K credits seen in this pass.
+  // The phase is half the time between the row maxima of query groups 3 and 4 of the first key
+  // block, whose score phases have a weighted-value phase between them.
+  bit handover = 1'b0;
+  bit handover_quarters = 1'b0;
+  longint handover_offsets [$];
+  longint phase_cycles = 0;
+  longint group_three_cycle = -1;
+  longint handover_largest = 0;
+  int handover_passes = 1;
+  int blocks_sent = 0;
+  longint k_credit_cycle [MAX_BLOCKS];
+
   // Report a failed check
   function automatic void fail(input string message);
     error_count++;
@@ -238,6 +259,7 @@ module nlb_tile_tb;
     last_q_cycle = -1000;
     first_block_cycle = -1;
     first_sum_cycle = -1;
+    blocks_sent = 0;
     up_in_window = 1'b0;
     return_valid[0] = 1'b0;
     return_valid[1] = 1'b0;
@@ -286,6 +308,8 @@ module nlb_tile_tb;
           credits_returned[i]++;
           if (first_credit_cycle[i] < 0)
             first_credit_cycle[i] = sampled;
+          if (i == CREDIT_K && credits_returned[i] <= MAX_BLOCKS)
+            k_credit_cycle[credits_returned[i] - 1] = sampled;
           if (credits[i] > credits_initial[i])
             fail($sformatf("credit %0d returned with no buffer of that kind outstanding", i));
         end
@@ -321,6 +345,12 @@ module nlb_tile_tb;
 
     // Check row maxima, four consecutive cycles per group
     if (running && !ignored && rmax_out_valid === 1'b1) begin
+      if (rmax_run == 0 && rmax_ptr == 12)
+        group_three_cycle = sampled;
+      if (rmax_run == 0 && rmax_ptr == 16 && phase_cycles == 0 && group_three_cycle >= 0) begin
+        phase_cycles = (sampled - group_three_cycle) / 2;
+        $display("array phase of %0d cycles, from the row maxima of groups 3 and 4", phase_cycles);
+      end
       if (rmax_ptr >= rmax_total)
         fail($sformatf("row maximum %0d beyond the %0d expected: %h", rmax_ptr, rmax_total, rmax_out));
       else begin
@@ -476,6 +506,28 @@ module nlb_tile_tb;
       end
     end
 
+    // Hold an OP_BLOCK that continues its query block until its offset after the K credit of the
+    // block before
+    if (handover && kind == DN_CMD && line[3:0] == OP_BLOCK && !line[4] && handover_offsets.size() > 0) begin
+      longint offset;
+      longint target;
+      string flags;
+      if (credits_returned[CREDIT_K] < blocks_sent || (handover_quarters && phase_cycles == 0))
+        return;
+      offset = handover_quarters ? phase_cycles * handover_offsets[0] / 4 : handover_offsets[0];
+      target = k_credit_cycle[blocks_sent - 1] + offset;
+      if (cycle < target || credits[CREDIT_FIFO] == 0)
+        return;
+      if (cycle != target)
+        fail($sformatf("OP_BLOCK of key block %0d sent %0d cycles late", blocks_sent, cycle - target));
+      flags = "";
+      if (line[5])
+        flags = ", LAST";
+      $display("key block %0d: OP_BLOCK in cycle %0d, %0d cycles after the K credit of key block %0d%s", blocks_sent,
+               cycle, offset, blocks_sent - 1, flags);
+      void'(handover_offsets.pop_front());
+    end
+
     // Keep the port spacing and the credits
     credit = credit_of(kind);
     send = 1'b1;
@@ -498,6 +550,8 @@ module nlb_tile_tb;
       last_q_cycle = cycle;
     if (kind == DN_CMD && line[3:0] == OP_BLOCK && line[4] && first_block_cycle < 0)
       first_block_cycle = cycle;
+    if (kind == DN_CMD && line[3:0] == OP_BLOCK)
+      blocks_sent++;
     dn_valid <= 1'b1;
     dn_kind <= kind[2:0];
     dn_data <= line[255:0];
@@ -960,6 +1014,53 @@ module nlb_tile_tb;
              FAR_MAXIMUM, FAR_BLOCK[0], FAR_BLOCK[1]);
   endtask
 
+  // List the offsets of the handover run: the default samples, or every step from +offset_first to
+  // +offset_last. The key blocks of the case alternate between a middle and a LAST block, so each
+  // offset of a range is listed twice to reach both.
+  task automatic set_handover_offsets();
+    longint first;
+    longint last;
+    longint step;
+    string unit;
+    handover = 1'b1;
+    unit = "cycles";
+    if ($value$plusargs("offset_first=%d", first) && $value$plusargs("offset_last=%d", last)) begin
+      if (!$value$plusargs("offset_step=%d", step) || step < 1)
+        step = 1;
+      for (longint offset = first; offset <= last; offset += step) begin
+        handover_offsets.push_back(offset);
+        handover_offsets.push_back(offset);
+      end
+    end
+    else begin
+      handover_quarters = 1'b1;
+      unit = "quarter phases";
+      foreach (HANDOVER_QUARTERS[i])
+        handover_offsets.push_back(HANDOVER_QUARTERS[i]);
+    end
+    foreach (handover_offsets[i])
+      if (handover_offsets[i] > handover_largest)
+        handover_largest = handover_offsets[i];
+    if (handover_offsets.size() == 0 || handover_offsets[0] < 1)
+      fail("handover offsets must be 1 or more");
+    $display("handover: %0d offsets from %0d to %0d %s after the K credit", handover_offsets.size(),
+             handover_offsets[0], handover_offsets[handover_offsets.size() - 1], unit);
+    watchdog_cycles += 4 * handover_largest * (handover_quarters ? QUARTER_CYCLES : 1);
+  endtask
+
+  // Repeat the case with no reset between passes until every offset has been delivered
+  task automatic run_handover_passes();
+    longint pass_cycles;
+    pass_cycles = watchdog_cycles;
+    while (handover_offsets.size() > 0) begin
+      handover_passes++;
+      $display("handover pass %0d in cycle %0d, %0d offsets left", handover_passes, cycle, handover_offsets.size());
+      restart_streams();
+      watchdog_cycles = cycle + pass_cycles;
+      wait_case_end();
+    end
+  endtask
+
   // Wait for every expected beat, then check that nothing more comes
   task automatic wait_case_end();
     wait (dn_ptr >= dn_total && up_ptr >= up_total && rmax_ptr >= rmax_total);
@@ -985,6 +1086,7 @@ module nlb_tile_tb;
     case (test_name)
       "reset_points": case_name = "reset";
       "far_maximum": case_name = "workload";
+      "handover": case_name = "credits";
       default: case_name = test_name;
     endcase
     case_dir = {"tests/cases/tile/", case_name};
@@ -1010,6 +1112,7 @@ module nlb_tile_tb;
         dn_unknown = 1'b1;
       end
       "reset": watchdog_cycles *= 2;
+      "handover": set_handover_offsets();
       default: fail({"unknown run ", test_name});
     endcase
 
@@ -1030,6 +1133,8 @@ module nlb_tile_tb;
       run_reset_points();
 
     wait_case_end();
+    if (handover)
+      run_handover_passes();
     if (test_name == "workload") begin
       $display("FIGURE cycles %0d", cycle);
       if (first_block_cycle < 0 || first_sum_cycle < 0 || key_blocks == 0)
