@@ -168,7 +168,6 @@ module tile_ctrl #(
   logic [3:0] value_next;
   logic [1:0] depth;
   logic plan_pop_block;
-  logic plan_pop_alone;
   logic final_last;
 
   logic command_pop_other;
@@ -180,15 +179,12 @@ module tile_ctrl #(
 
   // Pick the next phase of the running command. In attend, score phases lead value phases by one
   // or two, and the next key block is taken from the queue head once the current one has issued
-  // all its score phases, so the order is fixed by the commands alone. A block taken from the
-  // head with no value phase outstanding loads the value side as well, since the block before has
-  // already chosen its last value phase.
+  // all its score phases, so the order is fixed by the commands alone.
   always_comb begin
     choose_phase = 1'b0;
     choose_finish = 1'b0;
     choose_kind = KIND_SCORE;
     plan_pop_block = 1'b0;
-    plan_pop_alone = 1'b0;
     if ((!plan_valid || plan_take) && !phase_active && !plan_done) begin
       if (state == STATE_ATTEND) begin
         if (depth == 2'd2) begin
@@ -199,7 +195,6 @@ module tile_ctrl #(
           choose_kind = KIND_SCORE;
         end else if (head_is_block && !score_last) begin
           plan_pop_block = 1'b1;
-          plan_pop_alone = (depth == 2'd0);
         end else if (depth == 2'd1) begin
           choose_phase = 1'b1;
           choose_kind = KIND_VALUE;
@@ -262,12 +257,19 @@ module tile_ctrl #(
         score_next <= '0;
       end
 
-      if ((command_start && cmd_data[3:0] == OP_BLOCK) || plan_pop_alone) begin
-        value_parity <= block_parity;
-        value_first <= cmd_data[FLAG_FIRST];
-        value_last <= cmd_data[FLAG_LAST];
+      if (command_start && cmd_data[3:0] == OP_BLOCK) begin
         value_next <= '0;
         depth <= '0;
+      end
+
+      // Give a block taken with no value phase outstanding its value flags from the score side,
+      // while it waits for its first score phase. This covers a block taken from the queue head
+      // after the block before has chosen its last value phase, as well as one from the decoder.
+      // A block taken behind an outstanding value phase gets them when that phase is chosen.
+      if (score_next == 4'd0 && depth == 2'd0) begin
+        value_parity <= score_parity;
+        value_first <= score_first;
+        value_last <= score_last;
       end
 
       // open a phase
