@@ -258,11 +258,18 @@ module tile_ctrl #(
       end
 
       if (command_start && cmd_data[3:0] == OP_BLOCK) begin
-        value_parity <= block_parity;
-        value_first <= cmd_data[FLAG_FIRST];
-        value_last <= cmd_data[FLAG_LAST];
         value_next <= '0;
         depth <= '0;
+      end
+
+      // Give a block taken with no value phase outstanding its value flags from the score side,
+      // while it waits for its first score phase. This covers a block taken from the queue head
+      // after the block before has chosen its last value phase, as well as one from the decoder.
+      // A block taken behind an outstanding value phase gets them when that phase is chosen.
+      if (score_next == 4'd0 && depth == 2'd0) begin
+        value_parity <= score_parity;
+        value_first <= score_first;
+        value_last <= score_last;
       end
 
       // open a phase
