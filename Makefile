@@ -399,6 +399,9 @@ ci-function:
 	$(MAKE) function-engine FUNCTION_CHECKS=lock,design,bench,mutants,coverage SIGNOFF_JOBS=4
 	$(MAKE) four-state-tile
 	$(MAKE) four-state-engine
+	$(MAKE) bench-handover
+	$(MAKE) bench-start-cut
+	$(MAKE) bench-short-reset
 	$(MAKE) prove-survivors
 
 ci-layout:
