@@ -74,7 +74,7 @@ Engine ports
      - out
      - 1
      - ``pclk``
-     - Transfer completes (1 whenever the APB domain is out of reset)
+     - Transfer completes (0 in reset and in the first ``pclk`` cycle after it, 1 otherwise)
    * - ``apb_slverr``
      - out
      - 1
@@ -241,8 +241,10 @@ Registers
 ---------
 
 The register file follows APB with byte strobes. A transfer has a setup cycle (``apb_sel`` 1,
-``apb_enable`` 0) and then an access cycle (both 1). ``apb_ready`` is 1 in every ``pclk`` cycle in
-which the APB domain is out of reset, so every transfer completes in its first access cycle.
+``apb_enable`` 0) and then an access cycle (both 1). ``apb_ready`` is 0 while the APB domain is in
+reset and in its first ``pclk`` cycle out of reset, and 1 in every other cycle, so it rises one
+edge after the synchronized reset (see Resets). A transfer completes in its first access cycle
+with ``apb_ready`` at 1.
 ``apb_rdata`` and ``apb_slverr`` are valid in the access cycle in which ``apb_ready`` is 1, and
 ``apb_rdata`` carries no meaning in a write. The register is selected by ``apb_addr[11:2]``, and
 ``apb_addr[1:0]`` are ignored. A write changes only the bytes whose ``apb_strb`` bit is 1. Reads
@@ -814,6 +816,9 @@ transfer while the logic behind it is in reset.
    * - Synchronized reset rises
      - The third edge after the reset port rises, or the fourth when the rise comes too close
        before the first. With ``test_mode`` at 1, the first edge.
+   * - ``apb_ready`` rises
+     - The fourth edge after ``presetn`` rises, or the fifth when the rise comes too close before
+       the first. With ``test_mode`` at 1, the second edge.
 
 **Core reset alone (rst_n).** The core domain and all four tiles return to their reset state. A
 running job is cut short, and the APB side reports it as ABORTED once snapshots taken after the
