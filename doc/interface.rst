@@ -371,8 +371,9 @@ START is refused. A STATUS read never waits.
 Because the outcome is read from snapshots, a job that ends a few cycles before a core reset can
 be reported ABORTED although all its output was sent.
 
-**Interrupt.** ``apb_irq`` is ``IRQ_EN & (DONE | ABORTED | ERROR)``, a level that follows the
-register bits. You clear it by clearing the bits or IRQ_EN.
+**Interrupt.** ``apb_irq`` is the level ``IRQ_EN & (DONE | ABORTED | ERROR)``. It is registered,
+so it follows the register bits one ``pclk`` cycle later. You clear it by clearing the bits or
+IRQ_EN.
 
 
 Tile ports
