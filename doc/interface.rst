@@ -361,7 +361,9 @@ the core had started it. START does not clear DONE, ABORTED or ERROR.
 
 **Status snapshots.** The APB domain asks the core domain for a snapshot of its state after its
 own reset, and again each time a snapshot lands. The core answers at any time it is out of reset,
-also in its first cycles after a reset, so a snapshot lands every few ``pclk`` cycles. A snapshot
+also in its first cycles after a reset. At the rated clocks a snapshot lands every 6 ``pclk``
+cycles, so DONE is set at most 11 ``pclk`` cycles after the job's last beat and ABORTED at most
+17 ``pclk`` cycles after the core reset ends. A snapshot
 holds two bits, busy and fresh (no job has started since the core's reset). Once a START is
 acknowledged, the second snapshot to land after the acknowledge decides the outcome: fresh set
 gives ABORTED, busy clear gives DONE, and otherwise the next snapshot decides. Until the first
