@@ -229,6 +229,8 @@ both 1. The following rules hold at both streams:
 
 * ``in_ready`` can be 0 in any cycle and is 0 whenever no job is running. Beats are never dropped
   or duplicated.
+* The sender can lower ``in_valid`` before its beat is taken, and ``in_data`` is ignored while
+  ``in_valid`` is 0.
 * A beat offered after the job's last input beat waits with ``in_ready`` at 0 until the next job
   starts, and it is then that job's first beat.
 * ``out_valid``, once 1, stays 1 with ``out_data`` unchanged until the beat is transferred. A core
