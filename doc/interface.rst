@@ -699,8 +699,9 @@ exact signed integer sum N of all its products (64 or 128 terms), held in 44 bit
 complement, where it never overflows (``|N| < 2^43``). Its result is ``RNE32(N * 2^-18)``, one
 rounding of the whole sum.
 
-**RNE32(x)** rounds the exact value x to FP32, to nearest with ties to even. A result with
-magnitude below 2^-126 becomes +0, an exact zero is +0, and no result overflows.
+**RNE32(x)** rounds the exact value x to FP32, to nearest with ties to even. A result whose
+exact value has a magnitude below 2^-126 becomes +0, before rounding. An exact zero is +0, and no
+result overflows.
 
 **E8(x)** rounds the exact value x to nearest, ties to even, onto the E4M3 grid with its
 subnormals (step 2^-9 below 2^-6). A rounded magnitude above 448 becomes 448 with its sign kept.
