@@ -35,7 +35,7 @@ Review of the plan
        channels.
      - Engine ``workload`` (``block_cycles`` within its limit), tile ``workload``, and the
        reference model's check of PV against a direct product
-     - passes at two columns (R06); the locked 4,160 stays open, see the README
+     - passes at two columns within 16,448 (R06, R12)
    * - DR-2
      - Row sums were not rescaled when the maximum rises. With V = 1, a first key block of zero
        scores and a second with one score of 10 give y = 0.004 instead of 1.
