@@ -74,7 +74,7 @@ Engine ports
      - out
      - 1
      - ``pclk``
-     - Transfer completes (1 whenever the APB domain is out of reset)
+     - Transfer completes (0 in reset and in the first ``pclk`` cycle after it, 1 otherwise)
    * - ``apb_slverr``
      - out
      - 1
@@ -229,6 +229,8 @@ both 1. The following rules hold at both streams:
 
 * ``in_ready`` can be 0 in any cycle and is 0 whenever no job is running. Beats are never dropped
   or duplicated.
+* The sender can lower ``in_valid`` before its beat is taken, and ``in_data`` is ignored while
+  ``in_valid`` is 0.
 * A beat offered after the job's last input beat waits with ``in_ready`` at 0 until the next job
   starts, and it is then that job's first beat.
 * ``out_valid``, once 1, stays 1 with ``out_data`` unchanged until the beat is transferred. A core
@@ -241,8 +243,10 @@ Registers
 ---------
 
 The register file follows APB with byte strobes. A transfer has a setup cycle (``apb_sel`` 1,
-``apb_enable`` 0) and then an access cycle (both 1). ``apb_ready`` is 1 in every ``pclk`` cycle in
-which the APB domain is out of reset, so every transfer completes in its first access cycle.
+``apb_enable`` 0) and then an access cycle (both 1). ``apb_ready`` is 0 while the APB domain is in
+reset and in its first ``pclk`` cycle out of reset, and 1 in every other cycle, so it rises one
+edge after the synchronized reset (see Resets). A transfer completes in its first access cycle
+with ``apb_ready`` at 1.
 ``apb_rdata`` and ``apb_slverr`` are valid in the access cycle in which ``apb_ready`` is 1, and
 ``apb_rdata`` carries no meaning in a write. The register is selected by ``apb_addr[11:2]``, and
 ``apb_addr[1:0]`` are ignored. A write changes only the bytes whose ``apb_strb`` bit is 1. Reads
@@ -359,19 +363,22 @@ the core had started it. START does not clear DONE, ABORTED or ERROR.
 
 **Status snapshots.** The APB domain asks the core domain for a snapshot of its state after its
 own reset, and again each time a snapshot lands. The core answers at any time it is out of reset,
-also in its first cycles after a reset, so a snapshot lands every few ``pclk`` cycles. A snapshot
-holds two bits, busy (the core runs a job or is taking a START) and fresh (no job has started
-since the core's reset). Once a START is acknowledged, the second snapshot to land after the
-acknowledge decides the outcome: fresh set gives ABORTED, busy clear gives DONE, and otherwise the
-next snapshot decides. The first snapshot to land after ``presetn`` is discarded, because the core
-can answer it for a request made before the reset. Until the second one has landed, SNAP_VALID is
-0, the snapshot's part of BUSY reads 0 and START is refused. A STATUS read never waits.
+also in its first cycles after a reset. At the rated clocks a snapshot lands every 6 ``pclk``
+cycles, so DONE is set at most 11 ``pclk`` cycles after the job's last beat and ABORTED at most
+17 ``pclk`` cycles after the core reset ends. A snapshot holds two bits, busy (the core runs a job
+or is taking a START) and fresh (no job has started since the core's reset). Once a START is
+acknowledged, the second snapshot to land after the acknowledge decides the outcome: fresh set
+gives ABORTED, busy clear gives DONE, and otherwise the next snapshot decides. The first snapshot
+to land after ``presetn`` is discarded, because the core can answer it for a request made before
+the reset. Until the second one has landed, SNAP_VALID is 0, the snapshot's part of BUSY reads 0
+and START is refused. A STATUS read never waits.
 
 Because the outcome is read from snapshots, a job that ends a few cycles before a core reset can
 be reported ABORTED although all its output was sent.
 
-**Interrupt.** ``apb_irq`` is ``IRQ_EN & (DONE | ABORTED | ERROR)``, a level that follows the
-register bits. You clear it by clearing the bits or IRQ_EN.
+**Interrupt.** ``apb_irq`` is the level ``IRQ_EN & (DONE | ABORTED | ERROR)``. It is registered,
+so it follows the register bits one ``pclk`` cycle later. You clear it by clearing the bits or
+IRQ_EN.
 
 
 Tile ports
@@ -693,8 +700,9 @@ exact signed integer sum N of all its products (64 or 128 terms), held in 44 bit
 complement, where it never overflows (``|N| < 2^43``). Its result is ``RNE32(N * 2^-18)``, one
 rounding of the whole sum.
 
-**RNE32(x)** rounds the exact value x to FP32, to nearest with ties to even. A result with
-magnitude below 2^-126 becomes +0, an exact zero is +0, and no result overflows.
+**RNE32(x)** rounds the exact value x to FP32, to nearest with ties to even. A result whose
+exact value has a magnitude below 2^-126 becomes +0, before rounding. An exact zero is +0, and no
+result overflows.
 
 **E8(x)** rounds the exact value x to nearest, ties to even, onto the E4M3 grid with its
 subnormals (step 2^-9 below 2^-6). A rounded magnitude above 448 becomes 448 with its sign kept.
@@ -815,6 +823,9 @@ transfer while the logic behind it is in reset.
    * - Synchronized reset rises
      - The third edge after the reset port rises, or the fourth when the rise comes too close
        before the first. With ``test_mode`` at 1, the first edge.
+   * - ``apb_ready`` rises
+     - The fourth edge after ``presetn`` rises, or the fifth when the rise comes too close before
+       the first. With ``test_mode`` at 1, the second edge.
 
 **Core reset alone (rst_n).** The core domain and all four tiles return to their reset state. A
 running job is cut short, and the APB side reports it as ABORTED once snapshots taken after the
