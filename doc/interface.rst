@@ -838,16 +838,17 @@ core is held in reset no snapshot lands, so STATUS keeps the fields of the last 
 stays 1 for an outstanding job. A configuration request that is already high when the core leaves
 reset is acknowledged without starting a job, and the job is reported ABORTED.
 
-**APB reset alone (presetn).** Every register returns to its reset value, so DONE, ABORTED,
-ERROR, IRQ_EN and SNAP_VALID read 0 and ``apb_irq`` is 0 from the edge after ``apb_ready`` falls.
-A core job keeps running, and nothing reports its end. START is refused until SNAP_VALID is set
-(see Status snapshots). From then on, BUSY shows whether the core is still busy, and you can start
-a new job when BUSY reads 0. At the rated clocks an accepted START always starts its job unless
-the core is in reset, also when ``presetn`` falls in its access cycle. With ``clk`` slower than its
-rated period, or with a clock stopped, a START whose request had not been acknowledged when the
-reset came may or may not start its job. Such a job is shown only as BUSY, at the latest from the
-first STATUS read with SNAP_VALID set. If that read shows BUSY at 0, the job never starts. An APB transfer whose access cycle meets the reset waits with ``apb_ready`` at 0 and
-completes after the release against the reset values.
+**APB reset alone (presetn).** Every register returns to its reset value, so DONE, ABORTED, ERROR,
+IRQ_EN and SNAP_VALID read 0 and ``apb_irq`` is 0 from the edge after ``apb_ready`` falls. A core
+job keeps running, and nothing reports its end. START is refused until SNAP_VALID is set (see
+Status snapshots). From then on, BUSY shows whether the core is still busy, and you can start a new
+job when BUSY reads 0. At the rated clocks an accepted START always starts its job unless the core
+is in reset, also when ``presetn`` falls in its access cycle. With ``clk`` slower than its rated
+period, or with a clock stopped, a START whose request had not been acknowledged when the reset
+came may or may not start its job. Such a job is shown only as BUSY, at the latest from the first
+STATUS read with SNAP_VALID set. If that read shows BUSY at 0, the job never starts. An APB
+transfer whose access cycle meets the reset waits with ``apb_ready`` at 0 and completes after the
+release against the reset values.
 
 **First access after a reset.** A transfer whose access cycle is the first cycle with
 ``apb_ready`` at 1 completes in that cycle, even when its setup cycle fell within the reset. After
