@@ -67,21 +67,21 @@ tile's new views::
 
 Each target reruns only when the content of its inputs changes. The outputs are:
 
-====================================  ==========================================================
-File                                  Content
-====================================  ==========================================================
-``build/LEVEL_eco/final.odb``         routed database after the ECO
-``build/LEVEL_eco/final.def``         the same layout as DEF, the input of the GDS merge
-``build/LEVEL_eco/final.v``           netlist
-``build/LEVEL_eco/final.spef``        parasitics extracted with the raised rules
-``build/LEVEL_eco/final.gds``         merged GDS
-``build/LEVEL_eco/eco_rounds.rpt``    slack, violations and changes of every round
-``build/LEVEL_eco/LEVEL.patch``       the ECO patch
-``build/LEVEL_eco/synth.v``           synthesized netlist with each banned cell renamed to its
-                                      replacement, for the equivalence check
-``build/nlb_tile_eco/nlb_tile.lef``   tile abstract for the engine
-``build/nlb_tile_eco/nlb_tile_*.lib`` tile timing views at SS, TT and FF, one corner a session
-====================================  ==========================================================
+=======================================  ==========================================================
+File                                     Content
+=======================================  ==========================================================
+``build/LEVEL_eco/final.odb``            routed database after the ECO
+``build/LEVEL_eco/final.def``            the same layout as DEF, the input of the GDS merge
+``build/LEVEL_eco/final.v``              netlist
+``build/LEVEL_eco/final.spef``           parasitics extracted with the raised rules
+``build/LEVEL_eco/final.gds``            merged GDS
+``build/LEVEL_eco/eco_rounds.rpt``       slack, violations and changes of every round
+``build/LEVEL_eco/LEVEL.patch``          the ECO patch
+``build/LEVEL_eco/synth.v``              synthesized netlist with each banned cell renamed to its
+                                         replacement, for the equivalence check
+``build/nlb_tile_eco/nlb_tile.lef``      tile abstract for the engine
+``build/nlb_tile_eco/nlb_tile_*.lib``    tile timing views at SS, TT and FF, one corner a session
+=======================================  ==========================================================
 
 The tile's views are written from the constraints without the port drivers, as for the
 pre-ECO tile.
@@ -98,6 +98,10 @@ new ECO run, copy the patches here with::
     make eco-patches
 
 Sign-off compares the committed patches with the ones just built (the ``rebuilt`` check).
+
+``release-1.0/`` keeps the patches of the same ECO on the layouts of release 1.0, which the
+layouts of today's RTL no longer match. They are what ``make eco-patches`` writes at commit
+cfa5de0, and no target or check reads them.
 
 Sign-off
 --------
