@@ -237,7 +237,7 @@ function-tile:
 function-engine:
 	signoff run signoff/nlb_engine.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/nlb_engine.function
 
-# A START cut by presetn, over core clock periods, clock stops and reset phases
+# A START cut by presetn, over core and APB clock periods, stops of either clock and reset phases
 START_CUT_DIR := $(BUILD)/bench_start_cut
 bench-start-cut:
 	@mkdir -p $(START_CUT_DIR)

@@ -68,6 +68,9 @@ module nlb_engine_tb;
   localparam int SLOW_RATE = 312;
   localparam int SLOW_REPEATS = 3;
 
+  // Rated APB clock period
+  localparam real APB_PERIOD_NS = 10.0;
+
   // Bench limits
   localparam int IN_DEPTH = 16384;
   localparam int OUT_DEPTH = 4096;
@@ -85,6 +88,8 @@ module nlb_engine_tb;
   logic presetn = 1'b0;
   logic test_mode = 1'b0;
   bit clk_stop = 1'b0;
+  real apb_period_ns = APB_PERIOD_NS;
+  real apb_pause_ns = 0.0;
 
   // APB
   logic apb_sel = 1'b0;
@@ -261,10 +266,17 @@ module nlb_engine_tb;
     end
   end
 
-  // The APB clock starts out of phase with the core clock.
+  // The APB clock starts out of phase with the core clock. A pause stretches its next low phase.
   initial begin
     #1.37;
-    forever #5.0 pclk = ~pclk;
+    forever begin
+      #(apb_period_ns / 2.0);
+      if (!pclk && apb_pause_ns > 0.0) begin
+        #(apb_pause_ns);
+        apb_pause_ns = 0.0;
+      end
+      pclk = ~pclk;
+    end
   end
 
   // Core-domain driver and monitors
@@ -1398,9 +1410,15 @@ module nlb_engine_tb;
   // falls reset_ns into the access cycle and is low for reset_edges pclk edges. With stop_cycles at
   // 0 or more, clk stops after that many rising edges past the end of the START and runs again
   // restart_ns after the restart_cycles-th pclk edge after presetn rises.
+  // pclk runs at pclk_ns. With pclk_stop_edges at 0 or more, pclk stays low for pclk_stop_ns longer
+  // after that many rising edges past the rise of presetn. With late_cycles at 0 or more, presetn
+  // falls only after the START has completed: pclk stops pclk_stop_edges edges past the end of the
+  // START, and presetn falls reset_ns after the late_cycles-th edge after the one that ends the stop.
   task automatic cut_start_trial(input int j, input real clk_ns, input real clk_phase_ns, input int wait_cycles,
                                  input real reset_ns, input int reset_edges, input int stop_cycles,
-                                 input int restart_cycles, input real restart_ns, input bit must_run);
+                                 input int restart_cycles, input real restart_ns, input bit must_run,
+                                 input real pclk_ns = APB_PERIOD_NS, input int pclk_stop_edges = -1,
+                                 input real pclk_stop_ns = 0.0, input int late_cycles = -1);
     logic [31:0] status;
     int errors_before;
     int in_first;
@@ -1408,11 +1426,22 @@ module nlb_engine_tb;
     bit busy_first;
     string setting;
 
-    setting = $sformatf("clk %0.3f ns phase %0.2f ns, wait %0d, presetn at %0.1f ns for %0d edges", clk_ns,
-                        clk_phase_ns, wait_cycles, reset_ns, reset_edges);
+    if (late_cycles < 0)
+      setting = $sformatf("clk %0.3f ns phase %0.2f ns, wait %0d, presetn at %0.1f ns for %0d edges", clk_ns,
+                          clk_phase_ns, wait_cycles, reset_ns, reset_edges);
+    else
+      setting = $sformatf({"clk %0.3f ns phase %0.2f ns, wait %0d, pclk stopped %0d edges after the START for",
+                           " %0.1f ns, presetn at %0.1f ns of cycle %0d after the restart for %0d edges"}, clk_ns,
+                          clk_phase_ns, wait_cycles, pclk_stop_edges, pclk_stop_ns, reset_ns, late_cycles,
+                          reset_edges);
+    if (pclk_ns != APB_PERIOD_NS)
+      setting = {$sformatf("pclk %0.0f ns, ", pclk_ns), setting};
     if (stop_cycles >= 0)
       setting = {setting, $sformatf(", clk stopped after %0d cycles until %0d pclk cycles after presetn",
                                     stop_cycles, restart_cycles)};
+    if (late_cycles < 0 && pclk_stop_edges >= 0)
+      setting = {setting, $sformatf(", pclk stopped %0d edges after presetn for %0.1f ns", pclk_stop_edges,
+                                    pclk_stop_ns)};
     errors_before = error_count;
     cut_trials++;
     if (watchdog_cycles < cycle + 60000)
@@ -1425,6 +1454,10 @@ module nlb_engine_tb;
     clk_stop = 1'b1;
     #(2.0 * period_ns + 1.0);
     period_ns = clk_ns;
+    if (pclk_ns != apb_period_ns) begin
+      @(posedge pclk);
+      apb_period_ns = pclk_ns;
+    end
     @(posedge pclk);
     #(clk_phase_ns);
     clk_stop = 1'b0;
@@ -1432,7 +1465,7 @@ module nlb_engine_tb;
     apb_write_ok(ADDR_COUNT, job_count[j]);
     repeat (wait_cycles) @(posedge pclk);
 
-    // Drive the START, with presetn falling within its access cycle
+    // Drive the START, with presetn falling within its access cycle unless it comes late
     @(posedge pclk);
     #(APB_HOLD);
     apb_sel = 1'b1;
@@ -1444,11 +1477,13 @@ module nlb_engine_tb;
     @(posedge pclk);
     #(APB_HOLD);
     apb_enable = 1'b1;
-    #(reset_ns - APB_HOLD);
-    presetn = 1'b0;
+    if (late_cycles < 0) begin
+      #(reset_ns - APB_HOLD);
+      presetn = 1'b0;
+    end
     @(posedge pclk);
     if (apb_ready !== 1'b1 || apb_slverr !== 1'b0)
-      fail($sformatf("START with presetn in its access cycle did not complete with SLVERR 0 (%s)", setting));
+      fail($sformatf("START did not complete in its access cycle with SLVERR 0 (%s)", setting));
     in_allowed = in_first + job_in[j];
     out_allowed = out_first + job_out[j];
     irq_enable = 1'b0;
@@ -1465,13 +1500,27 @@ module nlb_engine_tb;
     apb_write = 1'b0;
 
     // Release presetn at the phase at which it fell
-    if (reset_edges > 1) begin
-      repeat (reset_edges - 1) @(posedge pclk);
-      #(reset_ns);
+    if (late_cycles < 0) begin
+      if (reset_edges > 1) begin
+        repeat (reset_edges - 1) @(posedge pclk);
+        #(reset_ns);
+      end
+      else
+        #(reset_ns - APB_HOLD);
+      presetn = 1'b1;
     end
-    else
-      #(reset_ns - APB_HOLD);
-    presetn = 1'b1;
+
+    // Stop pclk after the START, and pulse presetn once it runs again
+    else begin
+      repeat (pclk_stop_edges) @(posedge pclk);
+      apb_pause_ns = pclk_stop_ns;
+      repeat (late_cycles + 1) @(posedge pclk);
+      #(reset_ns);
+      presetn = 1'b0;
+      repeat (reset_edges) @(posedge pclk);
+      #(reset_ns);
+      presetn = 1'b1;
+    end
 
     // Restart the core clock while STATUS is polled
     if (stop_cycles >= 0)
@@ -1481,6 +1530,15 @@ module nlb_engine_tb;
           repeat (restart_cycles) @(posedge pclk);
           #(restart_ns);
           clk_stop = 1'b0;
+        end
+      join_none
+
+    // Stop pclk once the APB domain is out of reset
+    if (late_cycles < 0 && pclk_stop_edges >= 0)
+      fork
+        begin
+          repeat (pclk_stop_edges) @(posedge pclk);
+          apb_pause_ns = pclk_stop_ns;
         end
       join_none
 
@@ -1532,11 +1590,16 @@ module nlb_engine_tb;
     end
   endtask
 
-  // Run: a START cut by presetn, at several core clock periods and phases, and with the core clock
-  // stopped across the reset. The sample takes a few of the sweep's trials.
+  // Run: a START cut by presetn, at several clock periods and phases, with the core clock stopped
+  // across the reset, and with pclk stopped after the reset or between the START and the reset. The
+  // sample takes a few of the sweep's trials.
   task automatic run_start_cut(input bit sweep);
     real periods [];
+    real apb_periods [];
     real phases [];
+    real lengths [];
+    int stop_edges [];
+    real unit_ns;
     real rated_ns;
     int j;
     j = first_output_job();
@@ -1577,7 +1640,55 @@ module nlb_engine_tb;
       cut_start_trial(j, 8.3, 0.0, 7, 3.0, 1, 1, 2, 2.0, 1'b0);
     end
 
+    // pclk slower than rated, against core clocks from rated to five times slower than pclk. The job
+    // must run whenever clk is at its rated period.
+    if (sweep) begin
+      apb_periods = '{25.0, 40.0, 100.0};
+      periods = '{rated_ns, 4.0, 16.7, 50.0, 125.0};
+      foreach (apb_periods[a])
+        foreach (periods[p])
+          foreach (phases[f])
+            foreach (phases[r])
+              cut_start_trial(j, periods[p], phases[f] * periods[p], 4 * f + r,
+                              2.0 + (apb_periods[a] - 1.0) * phases[r], 1 + (f + r) % 3, -1, 0, 0.0,
+                              periods[p] == rated_ns, apb_periods[a]);
+    end
+
+    // pclk stopped after presetn rises, from the third edge, at which the synchronized reset has
+    // released. A stop lasts 1.5 to 200 periods of the faster clock, short of the job, because a job
+    // that ends unseen while pclk is stopped would read as one that never started.
+    if (sweep) begin
+      apb_periods = '{APB_PERIOD_NS, APB_PERIOD_NS, APB_PERIOD_NS, 40.0, 40.0, 25.0};
+      periods = '{rated_ns, 8.3, 50.0, rated_ns, 16.7, 125.0};
+      stop_edges = '{3, 4, 5, 6, 8, 10, 13, 17};
+      lengths = '{1.5, 4.5, 12.0, 200.0};
+      foreach (periods[p]) begin
+        unit_ns = (periods[p] < apb_periods[p]) ? periods[p] : apb_periods[p];
+        foreach (stop_edges[e])
+          foreach (lengths[n])
+            for (int w = 0; w < 2; w++)
+              cut_start_trial(j, periods[p], 0.5 * w * periods[p], (e + n) % 4,
+                              2.0 + (apb_periods[p] - 1.0) * (0.25 + 0.5 * w), 1 + (e + n) % 3, -1, 0, 0.0,
+                              periods[p] == rated_ns, apb_periods[p], stop_edges[e], lengths[n] * unit_ns);
+      end
+    end
+
+    // pclk stopped after a START that completes, and presetn falling in one of the first cycles after
+    // pclk runs again
+    if (sweep) begin
+      foreach (periods[p]) begin
+        unit_ns = (periods[p] < apb_periods[p]) ? periods[p] : apb_periods[p];
+        for (int stop = 0; stop <= 2; stop++)
+          foreach (lengths[n])
+            for (int late = 0; late <= 5; late++)
+              cut_start_trial(j, periods[p], 0.5 * (late % 2) * periods[p], (stop + late) % 4,
+                              2.0 + (apb_periods[p] - 1.0) * phases[(late + n) % 4], 1 + (stop + n) % 3, -1,
+                              0, 0.0, 1'b0, apb_periods[p], stop, lengths[n] * unit_ns, late);
+      end
+    end
+
     period_ns = rated_ns;
+    apb_period_ns = APB_PERIOD_NS;
     $display("cut START: %0d trials, %0d failed", cut_trials, cut_failures);
   endtask
 
