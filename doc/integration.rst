@@ -139,8 +139,9 @@ Resets
 
 You can assert ``rst_n`` and ``presetn`` at any time and independently, and release them without
 regard to the clock. Each passes through a two-stage synchronizer in its own domain, so keep each
-clock running while its reset is low: the logic resets behind the synchronizer. A reset must be
-low for at least one rising edge of its clock. ``in_ready`` and ``apb_ready`` come from
+clock running while its reset is low and until the synchronized reset has risen, three edges after
+the pin (see Aoudad-NLB interface, Resets): the logic resets behind the synchronizer. A reset must
+be low for at least one rising edge of its clock. ``in_ready`` and ``apb_ready`` come from
 flip-flops without an asynchronous clear, so neither has a path from a raw reset.
 
 To program a job, you write JOB and COUNT, write 1 to CTRL.START, and wait for STATUS.DONE or

@@ -846,9 +846,9 @@ job when BUSY reads 0. At the rated clocks an accepted START always starts its j
 is in reset, also when ``presetn`` falls in its access cycle. With ``clk`` slower than its rated
 period, or with a clock stopped, a START whose request had not been acknowledged when the reset
 came may or may not start its job. Such a job is shown only as BUSY, at the latest from the first
-STATUS read with SNAP_VALID set. If that read shows BUSY at 0, the job never starts. An APB
-transfer whose access cycle meets the reset waits with ``apb_ready`` at 0 and completes after the
-release against the reset values.
+STATUS read with SNAP_VALID set. If that read shows BUSY at 0, such a job has either ended, with
+all its output sent, or never starts. An APB transfer whose access cycle meets the reset waits with
+``apb_ready`` at 0 and completes after the release against the reset values.
 
 **First access after a reset.** A transfer whose access cycle is the first cycle with
 ``apb_ready`` at 1 completes in that cycle, even when its setup cycle fell within the reset. After
