@@ -41,7 +41,7 @@ CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(P
 .DELETE_ON_ERROR:
 
 .PHONY: synth-tile synth-engine place-tile place-engine route-tile route-engine early-tile early-engine \
-  record-images bump-sources pin-order check-floorplan test-check-floorplan check-ready-reset test-check-ready-reset test-model function-tile \
+  record-images bump-sources test-bump-sources pin-order check-floorplan test-check-floorplan check-ready-reset test-check-ready-reset test-model function-tile \
   function-engine four-state-tile four-state-engine ci ci-function ci-layout ci-layout-signoff ci-layout-own layout-checks-tile \
   layout-checks-engine signoff project-checks views prove-survivors lint test-lint FORCE
 
@@ -208,6 +208,16 @@ record-images: $(TILE_DIR)/final.def $(ENGINE_DIR)/final.def
 bump-sources: $(ENGINE_DIR)/final.def
 	python3 flow/bump_sources.py $(ENGINE_DIR)/final.def > signoff/nlb_engine.bumps.toml
 
+# Show that the generator refuses pads that overlap
+# Pads of 26 um are wider than the 25 um between a VDD row and the VSS row above it.
+BUMP_TEST_DIR := $(BUILD)/bump_sources
+test-bump-sources: $(ENGINE_DIR)/final.def
+	@mkdir -p $(BUMP_TEST_DIR)
+	! python3 flow/bump_sources.py --pad-side 26 $(ENGINE_DIR)/final.def > $(BUMP_TEST_DIR)/wide_pads.toml \
+	  2> $(BUMP_TEST_DIR)/wide_pads.log
+	grep -m 1 'FAIL: VDD pad at .* overlaps VSS pad' $(BUMP_TEST_DIR)/wide_pads.log
+	@echo "test-bump-sources: overlapping pads are refused"
+
 # Ready outputs leave registers of their own domain, with no path from a raw reset
 check-ready-reset: $(ENGINE_DIR)/place_detail.odb
 	$(ENGINE_ENV) DEF=$(ENGINE_DIR)/place_detail.def $(call layout_script,flow/check_ready_reset.tcl)
@@ -354,6 +364,7 @@ ci-layout-own:
 	$(MAKE) early-engine EARLY_OUT=$(BUILD)/ci/early SIGNOFF_JOBS=4
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
+	$(MAKE) test-bump-sources
 	$(MAKE) check-ready-reset
 	$(MAKE) test-check-ready-reset
 	$(MAKE) check-metrics-tile
