@@ -168,10 +168,27 @@ Power
 
 The block has one supply, ``VDD`` at 0.7 V nominal (0.63 V at SS), and ground ``VSS``. Both are
 M9 pins, the straps of the block's grid, which runs from M1 rails up to M9. The grid is fed from
-bumps of 16 um on a 50 um pitch in both directions for each rail: 162 ``VDD`` bumps at
-x = 15.68 + 50i um and 162 ``VSS`` bumps at x = 6.08 + 50i um (i = 0 to 17), each at
-y = 25 + 50j um (j = 0 to 8), measured from the block's lower left corner. The positions are
-also in ``signoff/nlb_engine.bumps.toml``, which sign-off reads.
+bumps with 16 um pads, 162 for each rail, each centred over an M9 strap of its own rail. The
+bumps of each rail stand on a 50 um pitch in both directions. The straps of the two rails are
+only 9.6 um apart, so each ``VSS`` row is placed 25 um above a ``VDD`` row to keep the pads of
+the two rails apart. The bump centres, measured from the block's lower left corner, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Rail
+     - x (i = 0 to 17)
+     - y (j = 0 to 8)
+   * - ``VDD``
+     - 15.68 + 50i um
+     - 11.87 + 50j um
+   * - ``VSS``
+     - 31.08 + 50i um
+     - 36.87 + 50j um
+
+Pads of different rails are at least 9 um apart, and every pad lies at least 3.87 um inside the
+die. The positions are also in ``signoff/nlb_engine.bumps.toml``, which sign-off reads.
 
 The static drop budget is 3% of the supply: 2.5% for the engine level and 0.5% for each tile.
 Sign-off measured, with the bumps above as the only sources:
@@ -181,14 +198,17 @@ Sign-off measured, with the bumps above as the only sources:
    :widths: 40 30 30
 
    * - Level
-     - Before the ECO (R12)
-     - After the ECO (R14, R15)
-   * - Engine, worse rail
-     - 1.34% (VSS)
-     - 1.36% (VSS)
+     - Before the ECO
+     - After the ECO
+   * - Engine, ``VDD``
+     - 1.49%
+     - 1.51%
+   * - Engine, ``VSS``
+     - 1.31%
+     - 1.31%
    * - Tile, worse rail
-     - 0.26% (VDD)
-     - 0.26% (VDD)
+     - 0.26% (VDD, R12)
+     - 0.26% (VDD, R14)
 
 Power at TT on the workload run is 333 mW for the engine with its four tiles after the ECO
 (R15; 329 mW before it, R12), of which each tile takes 68 mW (R14). These figures count each
