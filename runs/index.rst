@@ -360,6 +360,29 @@ run that the record names, and from R10 on from the final DEF.
      - 0
      - as R12, R14, R15
 
+   * - R23
+     - 408c01a
+     - tile
+     - four faults mended; laid out again, ECO'd and signed off whole before and after the ECO
+     - 83,219
+     - +7.2 (+2.2 after the ECO)
+     - 0
+     - +7.4 (+7.1)
+     - 0
+     - 0
+     - 18,312 (18,478)
+   * - R23
+     - 408c01a
+     - engine
+     - the same; whole sign-off before the ECO, and after it as the record states
+     - 54,956
+     - +53.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 11,665
+
 Records:
 
 * ``r01_first_synthesis.rst``: first synthesis and placement of both levels at eight columns.
@@ -399,3 +422,6 @@ Records:
 * ``r22_signoff_again.rst``: the whole sign-off runs of the tile, the engine and the ECO'd tile
   again from a clean clone with their reports, and the slack gap after the ECO traced to the
   extraction.
+* ``r23_repair.rst``: the mends of the key-block handover, of a START cut by an APB reset, of the
+  row-max assertion after a short core reset and of the bump map, and both levels laid out,
+  ECO'd and signed off again.
