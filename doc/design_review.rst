@@ -118,7 +118,8 @@ Review of the plan
        as feed points along the M9 straps under its 16 um pad.
      - IR check of both levels in the sign-off run
      - failed at first (R10: 0.88% tile, 2.57% engine); with the denser tile grid and the full
-       bump array, 0.30% in the tile and 1.29% in the engine (R11)
+       bump array, 0.30% in the tile and 1.29% in the engine (R11); with the VSS bumps moved
+       half a pitch so that no pads overlap, 1.44% in the engine (R23)
    * - DR-11
      - Testing the tile where it stands puts four tile netlists, about 320,000 cells, into every
        gate-level and power run, against about 110,000 per level.

@@ -201,20 +201,20 @@ Sign-off measured, with the bumps above as the only sources:
    :widths: 40 30 30
 
    * - Level
-     - Before the ECO
-     - After the ECO
+     - Before the ECO (R23)
+     - After the ECO (R23)
    * - Engine, ``VDD``
-     - 1.49%
-     - 1.51%
+     - 1.44%
+     - (run not ended)
    * - Engine, ``VSS``
-     - 1.31%
-     - 1.31%
+     - 1.28%
+     - (run not ended)
    * - Tile, worse rail
-     - 0.26% (VDD, R12)
-     - 0.26% (VDD, R14)
+     - 0.24% (VSS)
+     - 0.24% (VSS)
 
-Power at TT on the workload run is 333 mW for the engine with its four tiles after the ECO
-(R15; 329 mW before it, R12), of which each tile takes 68 mW (R14). These figures count each
+Power at TT on the workload run is 330 mW for the engine with its four tiles before the ECO,
+of which each tile takes 67 mW (R23). These figures count each
 SRAM at a fixed estimate, since the SRAM views have no power data:
 
 .. list-table::
