@@ -80,7 +80,7 @@ File                                     Content
 ``build/LEVEL_eco/synth.v``              synthesized netlist with each banned cell renamed to its
                                          replacement, for the equivalence check
 ``build/nlb_tile_eco/nlb_tile.lef``      tile abstract for the engine
-``build/nlb_tile_eco/nlb_tile_*.lib``    tile timing views at SS, TT and FF, one corner a session
+``build/nlb_tile_eco/nlb_tile_*.lib``    tile timing views at SS, TT and FF, one corner a run
 =======================================  ==========================================================
 
 The tile's views are written from the constraints without the port drivers, as for the
