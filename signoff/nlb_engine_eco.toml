@@ -39,7 +39,7 @@ rcx = "$build/kit/rcx_patterns.rules"
 [frozen]
 start = "$build/nlb_engine/final.def"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["_*", "remap*", "rebuffer*", "hold*", "*$_*"]
+except = ["_*", "remap*", "rebuffer*", "*$_*"]
 reason = "the ECO widens banned cells and repair resizes logic cells and registers, so these may move to legal sites nearby; macros, taps, row ends and the clock tree keep their places"
 
 [[rebuilt]]
