@@ -205,16 +205,16 @@ Sign-off measured, with the bumps above as the only sources:
      - After the ECO (R23)
    * - Engine, ``VDD``
      - 1.44%
-     - (run not ended)
+     - 1.46%
    * - Engine, ``VSS``
      - 1.28%
-     - (run not ended)
+     - 1.29%
    * - Tile, worse rail
      - 0.24% (VSS)
      - 0.24% (VSS)
 
-Power at TT on the workload run is 330 mW for the engine with its four tiles before the ECO,
-of which each tile takes 67 mW (R23). These figures count each
+Power at TT on the workload run is 334 mW for the engine with its four tiles after the ECO
+(330 mW before it), of which each tile takes 68 mW (R23). These figures count each
 SRAM at a fixed estimate, since the SRAM views have no power data:
 
 .. list-table::

@@ -1,12 +1,13 @@
-R23: four faults mended, both levels laid out again and signed off
-===================================================================
+R23: four faults mended, both levels laid out again and run through the whole sign-off
+======================================================================================
 
 Four faults were found after release 1.0: an attend job that hangs when the sender pauses, a
 START cut by an APB reset that starts a job nobody asked for, an assertion that fires after a
 short core reset, and a bump map that cannot be built. Each is mended at its cause, with bench
 runs or a refusal test that fail before the mend and pass after it. Both levels were then laid
-out again from the changed RTL, taken through the kit update and the ECO again, and signed off
-in full.
+out again from the changed RTL, taken through the kit update and the ECO again, and run through
+the whole sign-off of every configuration. Three end SIGNOFF PASS; the ECO'd engine's run failed
+one check on an exception name that matched nothing, which is mended but not yet run whole.
 
 Key-block handover in the tile
 ------------------------------
@@ -135,7 +136,7 @@ Configuration                    Time        Peak memory   Verdict
 ``nlb_tile``                     55 min      10.8 GB       SIGNOFF PASS, 27 passed
 ``nlb_tile_eco``                 51 min      15.6 GB       SIGNOFF PASS, 29 passed
 ``nlb_engine``                   89 min      32.3 GB       SIGNOFF PASS, 28 passed
-``nlb_engine_eco``               -           -             not ended when this record was written
+``nlb_engine_eco``               101 min     36.2 GB       SIGNOFF FAIL, 29 passed
 ===============================  ==========  ============  ===============================
 
 Report lines::
@@ -149,20 +150,31 @@ Report lines::
     PASS  drc          3 of 3 items passed, 5335 s                                   (nlb_engine)
             note: the deck ran on 810 of the die's 4050 windows; --seed draws others
     PASS  mutants      2 of 2 items passed, 3580 s                                   (nlb_engine)
+    SIGNOFF FAIL nlb_engine_eco (not signed off): 29 passed; failed: frozen; not applicable: lock, antenna, faults, record
+    FAIL  frozen       5 of 6 items passed, 471 s                                    (nlb_engine_eco)
+            fail listed: 1 frozen.except names that match no change: hold*
 
 Worst slack of sign-off's slack check, in ps (the lower of the register and port items):
 
 =========================  ============  ============  ============  ============
 Item                       Tile          ECO'd tile    Engine        ECO'd engine
 =========================  ============  ============  ============  ============
-Setup, ``func``, SS        +7.2          +2.2          +53.7         -
-Hold, ``func``, SS         +30.5         +30.9         +29.6         -
-Setup, ``func``, FF        +108.5        +108.0        +292.8        -
-Hold, ``func``, FF         +7.4          +7.1          +11.9         -
-Static IR drop, VDD        0.23%         0.23%         1.44%         -
-Static IR drop, VSS        0.24%         0.24%         1.28%         -
-Power at TT, workload      67.09 mW      67.85 mW      330.4 mW      -
+Setup, ``func``, SS        +7.2          +2.2          +53.7         +17.3
+Hold, ``func``, SS         +30.5         +30.9         +29.6         +33.2
+Setup, ``func``, FF        +108.5        +108.0        +292.8        +284.3
+Hold, ``func``, FF         +7.4          +7.1          +11.9         +14.1
+Static IR drop, VDD        0.23%         0.23%         1.44%         1.46%
+Static IR drop, VSS        0.24%         0.24%         1.28%         1.29%
+Power at TT, workload      67.09 mW      67.85 mW      330.4 mW      333.6 mW
 =========================  ============  ============  ============  ============
+
+The ECO'd engine's run failed only its frozen check, which refuses an exception name that matches
+no change of the run: on the new layout the ECO adds hold buffers to the engine but moves none,
+so ``hold*`` matched nothing. Its 29 other checks passed, among them slack, equivalence, the
+levels check against the ECO'd tile's run and DRC, and its figures were recorded. ``hold*`` is
+dropped from the configuration (commit 322b0a0), and ``signoff run signoff/nlb_engine_eco.toml
+--only frozen`` (its own ``--out``) then passed, 6 of 6 items, ending SIGNOFF PARTIAL. The whole
+run of the ECO'd engine has not been repeated with that change, so it is not signed off.
 
 Against release 1.0 (R12, R14, R15), setup at SS moved from +4.4 to +7.2 ps in the tile, from
 +3.5 to +2.2 ps in the ECO'd tile and from +61.7 to +53.7 ps in the engine. The engine's worse
@@ -184,6 +196,8 @@ mutants 29 of 30 caught in sign-off's mutants check.
 Not run or open
 ---------------
 
+* The whole run of ``signoff/nlb_engine_eco.toml`` with ``hold*`` dropped has not been made,
+  so the ECO'd engine of the new layout is not signed off.
 * The release bars (``signoff run --release``) were not applied to the ECO configurations of
   the new layouts: a release run compares its figures with ``runs/signoff.csv`` and can't record
   them, so it needs a run of its own after these.

@@ -15,20 +15,20 @@ nlb_engine,synth_cells,54956
 nlb_engine,timed_endpoints,102358
 nlb_engine,wire_length_um,1.21995e+06
 nlb_engine_eco,bench_block_cycles,16384
-nlb_engine_eco,bench_cycles,82550
-nlb_engine_eco,cell_area_um2,11710.6
+nlb_engine_eco,bench_cycles,82613
+nlb_engine_eco,cell_area_um2,11873.9
 nlb_engine_eco,core_area_um2,399832
 nlb_engine_eco,die_area_um2,402735
-nlb_engine_eco,excepted_endpoints,38786
+nlb_engine_eco,excepted_endpoints,38788
 nlb_engine_eco,exceptions,10
-nlb_engine_eco,hold_slack_ns,0.012929
+nlb_engine_eco,hold_slack_ns,0.014122
 nlb_engine_eco,max_delays_ns,10.952
 nlb_engine_eco,period_ns,0.952
-nlb_engine_eco,power_mw,332.812
-nlb_engine_eco,setup_slack_ns,0.016903
-nlb_engine_eco,synth_cells,55059
-nlb_engine_eco,timed_endpoints,102353
-nlb_engine_eco,wire_length_um,1.21453e+06
+nlb_engine_eco,power_mw,333.645
+nlb_engine_eco,setup_slack_ns,0.01727
+nlb_engine_eco,synth_cells,54956
+nlb_engine_eco,timed_endpoints,102358
+nlb_engine_eco,wire_length_um,1.22364e+06
 nlb_tile,bench_block_cycles,16402
 nlb_tile,bench_cycles,71936
 nlb_tile,cell_area_um2,18311.7
