@@ -374,7 +374,7 @@ run that the record names, and from R10 on from the final DEF.
    * - R23
      - 408c01a
      - engine
-     - the same; whole sign-off before the ECO, and after it as the record states
+     - the same; whole sign-off before and after the ECO, the ECO'd engine's run repeated
      - 54,956
      - +53.7
      - 0

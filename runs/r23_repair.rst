@@ -6,8 +6,9 @@ START cut by an APB reset that starts a job nobody asked for, an assertion that 
 short core reset, and a bump map that cannot be built. Each is mended at its cause, with bench
 runs or a refusal test that fail before the mend and pass after it. Both levels were then laid
 out again from the changed RTL, taken through the kit update and the ECO again, and run through
-the whole sign-off of every configuration. Three end SIGNOFF PASS; the ECO'd engine's run failed
-one check on an exception name that matched nothing, which is mended but not yet run whole.
+the whole sign-off of every configuration. The ECO'd engine's first run failed one check on an
+exception name that matched nothing; with the name dropped its whole run was repeated, and all
+four configurations end SIGNOFF PASS.
 
 Key-block handover in the tile
 ------------------------------
@@ -137,6 +138,7 @@ Configuration                    Time        Peak memory   Verdict
 ``nlb_tile_eco``                 51 min      15.6 GB       SIGNOFF PASS, 29 passed
 ``nlb_engine``                   89 min      32.3 GB       SIGNOFF PASS, 28 passed
 ``nlb_engine_eco``               101 min     36.2 GB       SIGNOFF FAIL, 29 passed
+``nlb_engine_eco``, repeated     89 min      38.5 GB       SIGNOFF PASS, 30 passed
 ===============================  ==========  ============  ===============================
 
 Report lines::
@@ -153,6 +155,9 @@ Report lines::
     SIGNOFF FAIL nlb_engine_eco (not signed off): 29 passed; failed: frozen; not applicable: lock, antenna, faults, record
     FAIL  frozen       5 of 6 items passed, 471 s                                    (nlb_engine_eco)
             fail listed: 1 frozen.except names that match no change: hold*
+    SIGNOFF PASS nlb_engine_eco: 30 passed; not applicable: lock, antenna, faults, record
+    PASS  frozen       6 of 6 items passed, 411 s                                    (nlb_engine_eco)
+            note: placement: frozen.except allows 3147 changes
 
 Worst slack of sign-off's slack check, in ps (the lower of the register and port items):
 
@@ -174,7 +179,10 @@ so ``hold*`` matched nothing. Its 29 other checks passed, among them slack, equi
 levels check against the ECO'd tile's run and DRC, and its figures were recorded. ``hold*`` is
 dropped from the configuration (commit 322b0a0), and ``signoff run signoff/nlb_engine_eco.toml
 --only frozen`` (its own ``--out``) then passed, 6 of 6 items, ending SIGNOFF PARTIAL. The whole
-run of the ECO'd engine has not been repeated with that change, so it is not signed off.
+run of ``signoff/nlb_engine_eco.toml`` was then repeated with ``--record`` at commit f33ef1a, on
+the same build (the ECO'd engine's DEF still dc7a1193c832) and alone on the machine: SIGNOFF PASS
+with 30 checks passed, the second report line above. It wrote the same figures into
+``runs/signoff.csv`` as the first run, so the table above holds for both.
 
 Against release 1.0 (R12, R14, R15), setup at SS moved from +4.4 to +7.2 ps in the tile, from
 +3.5 to +2.2 ps in the ECO'd tile and from +61.7 to +53.7 ps in the engine. The engine's worse
@@ -196,14 +204,12 @@ mutants 29 of 30 caught in sign-off's mutants check.
 Not run or open
 ---------------
 
-* The whole run of ``signoff/nlb_engine_eco.toml`` with ``hold*`` dropped has not been made,
-  so the ECO'd engine of the new layout is not signed off.
 * The release bars (``signoff run --release``) were not applied to the ECO configurations of
   the new layouts: a release run compares its figures with ``runs/signoff.csv`` and can't record
   them, so it needs a run of its own after these.
-* CI as a whole (``.ci/run``) did not run on these commits here. Its function lane ran at commit
-  408c01a, its layout lane's own checks on the same layouts as above, and sign-off's layout
-  checks are part of the whole runs.
+* CI as a whole (``.ci/run``) was not run by hand on these commits. On a clean checkout of
+  commit f33ef1a it passed in 1 h 27 min; its function lane also ran at commit 408c01a, and its
+  layout lane's own checks on the same layouts as above.
 * DRC at both levels covers the windows that sign-off samples (810 of 4,050 at the engine and 97
   of 484 at the tile).
 * The deeper clock tree of the engine and the skew rows of ``signoff/pending`` (see Layout).
