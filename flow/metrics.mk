@@ -116,6 +116,15 @@ test-check-router: $(TILE_DIR)/droute.odb
 	grep 'FAIL nlb_tile_router_drc  1 violations' $(METRICS_DIR)/one_short.log
 	@echo "check-router: the short is refused"
 
+# Trace the engine's clock tree to the tiles' clock pins and the band stages, at SS with the
+# routed parasitics (flow/trace_clock_tree.tcl). Not part of CI.
+.PHONY: trace-clock-tree
+trace-clock-tree: $(ENGINE_FINAL).odb $(ENGINE_PARASITICS) $(TILE_VIEWS)
+	@mkdir -p $(METRICS_DIR)
+	$(METRICS_ENGINE_ENV) CORNER=SS LAYOUT=$(ENGINE_FINAL).odb PARASITICS=$(ENGINE_PARASITICS) \
+	  $(call lay_out,flow/trace_clock_tree.tcl,$(METRICS_DIR)/clock_tree.log)
+	grep -E '^(level|sink|  )' $(METRICS_DIR)/clock_tree.log
+
 # Trace the difference between the project's slack and sign-off's at the engine
 # The engine's worst setup path and a named path of the reduction adders are timed on the same
 # database twice, with the project's parasitics and with sign-off's, and the two extractions are

@@ -115,11 +115,30 @@ whole run stopped there after 7 minutes.
 
 The engine's clock tree came out one level deeper than release 1.0's (17 against 16, 588 leaf
 buffers against 537), with a latency of 352.8 to 692.6 ps against 238.8 to 550.0 ps in the tree
-builder's estimate. Its band stages now lead the tiles' port registers by 21.6 to 39.2 ps at SS
-(4.5 to 7.4 ps in R12), over the project's own bound of 30 ps, and the flat run sees 32.4 ps.
-Both stand in ``signoff/pending`` with their figures; sign-off's slack check times these paths
-through the tile's view and passes at every corner. The cause of the deeper tree, with a
-netlist that differs from release 1.0's by a few cells, was not traced.
+builder's estimate. Its band stages are now clocked 21.6 to 39.2 ps after the tiles' port
+registers at SS (4.5 to 7.4 ps in R12), over the project's own bound of 30 ps, and the flat run
+sees 32.4 ps. Both stand in ``signoff/pending`` with their figures; sign-off's slack check times
+these paths through the tile's view and passes at every corner.
+
+``make trace-clock-tree`` lists the engine's tree from the clock port to each tile's clock pin
+and to the first register of its band stage, with the routed parasitics. Run on this layout and
+on release 1.0's (a build of commit 1885501, whose engine DEF is R15's f854173ac8a1), it shows
+where the skew comes from:
+
+* The two branches share only the root buffer, in both layouts. A tile's clock pin is now 7
+  buffers from the port (5 before), a band stage 15 (13 before), and six of the band stage's
+  buffers and three of the pin's are BUFx4, which release 1.0's branches do not use.
+* At SS the early and late arrivals at ``u_tile_1/clk`` are 269.0 and 304.4 ps (170.1 and
+  194.1 before), and at its band stage's first register 582.9 and 666.5 ps (424.8 and 491.5).
+  At FF they are 154.9 and 175.0 ps, and 346.2 and 394.6 ps.
+* From FF to SS the gap between ``u_tile_1``'s clock pin and that register, midway between the
+  early and late arrivals, grows 1.65 times (205 to 338 ps), and the tile's own insertion delay
+  to its port registers 1.56 times (190.3 to 297.4 ps). So the band stages sit 7.0 to 11.9 ps
+  after the port registers at FF and 21.6 to 39.2 ps at SS.
+
+Why the tree builder chose the deeper branches with the smaller buffers was not traced. The
+tile's own tree came out a level deeper as well (10 against 9, 367.7 to 384.5 ps against 337.3 to
+352.6 ps in the tree builder's estimate).
 
 Sign-off
 --------
@@ -212,7 +231,8 @@ Not run or open
   layout lane's own checks on the same layouts as above.
 * DRC at both levels covers the windows that sign-off samples (810 of 4,050 at the engine and 97
   of 484 at the tile).
-* The deeper clock tree of the engine and the skew rows of ``signoff/pending`` (see Layout).
+* The skew rows of ``signoff/pending``: the deeper branches of the engine's tree are traced
+  (see Layout), but not why the tree builder chose them.
 * The slow sender runs of ``make bench-handover`` depend on their seeds, and at eight columns
   they offer 12 to 13.5% of cycles, since 14% did not hang the old RTL in every run.
 * No bench checks the bounds on DONE and ABORTED that the interface now gives (at most 11 and
