@@ -382,6 +382,17 @@ run that the record names, and from R10 on from the final DEF.
      - 0
      - 0
      - 11,665
+   * - R24
+     - fe1f551
+     - both, ECO
+     - release bars on the layouts of R23
+     - as R23
+     - +2.2, +17.3
+     - 0
+     - +7.1, +14.1
+     - as R23
+     - 0
+     - as R23
 
 Records:
 
@@ -425,3 +436,5 @@ Records:
 * ``r23_repair.rst``: the mends of the key-block handover, of a START cut by an APB reset, of the
   row-max assertion after a short core reset and of the bump map, and both levels laid out,
   ECO'd and signed off again.
+* ``r24_release_bars.rst``: the release bars on both ECO configurations of the mended design,
+  with their reports.

@@ -223,9 +223,8 @@ mutants 29 of 30 caught in sign-off's mutants check.
 Not run or open
 ---------------
 
-* The release bars (``signoff run --release``) were not applied to the ECO configurations of
-  the new layouts: a release run compares its figures with ``runs/signoff.csv`` and can't record
-  them, so it needs a run of its own after these.
+* The release bars (``signoff run --release``) were not applied in these runs, since a release
+  run can't record; R24 applies them to both ECO configurations.
 * CI as a whole (``.ci/run``) was not run by hand on these commits. On a clean checkout of
   commit f33ef1a it passed in 1 h 27 min; its function lane also ran at commit 408c01a, and its
   layout lane's own checks on the same layouts as above.
